@@ -129,7 +129,7 @@ Every register resets to zero on ``core_rst_n``.
    ========  ===========================================================
    MISMATCH  ``car1_valid`` and ``car2_valid`` differ in a cycle
    EARLY     a carrier sample comes less than 8 cycles after the last
-   OVERFLOW  an estimate finds the queue full and is dropped
+   OVERFLOW  an estimate finds the queue full, and pairing starts again
    UNDERRUN  a receive sample after the start of pairing finds the queue empty
    PAIRING   pairing has started and ``CTRL.ENABLE`` is high
    BUSY      a capture is in progress
@@ -174,9 +174,11 @@ stream traffic on one register or memory.
 Resets
 ------
 
-Each reset port asserts asynchronously. Its domain leaves reset two cycles
-of its own clock after the port rises, and stream samples before that
-point are ignored.
+Each reset port clears its domain's reset synchronizer asynchronously. The
+domain's flip-flops take their reset values at the third edge of its own
+clock after the port falls, so the clock must run during a reset. The
+domain leaves reset four cycles of its clock after the port rises, and
+stream samples before that point are ignored.
 
 .. table:: Reset of one domain alone
 
@@ -194,7 +196,10 @@ point are ignored.
                                      them (zeros).
    ``reg_rst_n`` alone               ``reg_ack`` is low. A request cut by the reset is performed once
                                      or not at all, never twice, and never with changed address or
-                                     data. The core keeps running.
+                                     data. An access that the core has seen but not yet performed (a
+                                     ``COEF_WRITE`` waiting for a free cycle) is dropped when the
+                                     synchronized request falls, and the next request is performed
+                                     with its own values. The core keeps running.
    Access in the first cycle after   Accepted and performed as in normal operation. After a
    either release                    ``reg_rst_n`` that cut an access the core had already
                                      performed, the request is taken one ``reg_clk`` edge later,

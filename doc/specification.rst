@@ -144,9 +144,13 @@ entries in front of the subtractor.
 
 1. While ``CTRL.ENABLE`` is low, the queue is empty, no estimate is queued
    and every receive sample passes unchanged to the residual.
-2. When ``CTRL.ENABLE`` is set, the first estimate that becomes available
-   afterwards is queued, in pin cycle *q0* (the cycle of the receive pins
-   from which it can be used), and so is every later one.
+2. When ``CTRL.ENABLE`` is set, the block waits for a receive sample at
+   the south pins. The first estimate that becomes available in a later
+   cycle than that sample is queued, in pin cycle *q0* (the cycle of the
+   receive pins from which it can be used), and so is every later one.
+   Earlier estimates are not queued. Waiting for the receive stream keeps
+   a stream that starts late from meeting a queue that filled, and
+   dropped estimates, before it arrived.
 3. Pairing starts with the first receive sample at the south pins in a
    cycle *r* with *r* >= *q0* + ``G`` (``ALIGN.GAP``). Receive samples
    before it pass unchanged and take nothing from the queue.
@@ -156,12 +160,14 @@ entries in front of the subtractor.
    ``STATUS.UNDERRUN``. The late estimate is queued when it arrives and is
    taken by the next receive sample, so the pairing slips by one sample
    until ``CTRL.ENABLE`` is cleared and set again.
-6. An estimate that finds the queue full is dropped and sets
-   ``STATUS.OVERFLOW``. An estimate that arrives in the cycle in which a
+6. An estimate that finds the queue full sets ``STATUS.OVERFLOW``. The
+   queue is emptied, that estimate is dropped, pairing stops and receive
+   samples pass unchanged, and the block starts again at step 2 with the
+   next receive sample. An estimate that arrives in the cycle in which a
    receive sample takes from a full queue is queued.
 
 ``STATUS.PAIRING`` reads high from step 3 until ``CTRL.ENABLE`` is
-cleared. A holding register paired by time would not serve here, because
+cleared or the queue overflows. A holding register paired by time would not serve here, because
 with both streams on the 8 and 9 cycle cadence of 122.88 MS/s the window of
 one estimate is 7.65 cycles, while ``D`` moves it in steps of 8.65 cycles.
 
@@ -214,9 +220,24 @@ Capture
 ~~~~~~~
 
 A write of 1 to ``CAPTURE.START`` starts a capture, and a start during a
-capture restarts it. The capture stores the next 1,024 carrier pairs taken
-(as they were at the north pins, before alignment) and the next 1,024
-residual samples. Sample *k* of a capture lies in word *k*/4, bits
+capture restarts it. The carrier record holds the pairs as they leave the
+alignment ring, that is the pair *x*\ [*m* - ``D``] that enters the
+history for sample *m*, for the next 1,024 samples taken. Pair 0 belongs
+to the first sample taken after the start, *m0*, and a pair from before
+the last reset is zeros, as in the history.
+
+The residual record starts with the first receive sample at the south pins
+in a cycle *r* >= *q* + ``G``, where *q* is the pin cycle from which the
+estimate of *m0* can be used, and holds the next 1,024 residuals from
+there. With ``D`` and ``G`` chosen by the rule above, residual *k* is the
+receive sample of carrier pair *k*, whenever the capture starts and
+whether or not ``CTRL.ENABLE`` is set. While pairing runs without an
+underrun, it is that receive sample less the estimate of pair *k*, so
+firmware can fit coefficients to the two records sample by sample. The
+first captured sample is marked at its take, and the mark travels with
+its sweep to the estimate.
+
+Sample *k* of a capture lies in word *k*/4, bits
 32(*k* mod 4) + 31 to 32(*k* mod 4), of its memory. Words are assembled in
 registers and written whole every four samples. ``STATUS.BUSY`` is high
 from the start until both records are complete, and ``STATUS.DONE`` is set
@@ -243,12 +264,22 @@ Clocks, resets and modes
 ------------------------
 
 Every flip-flop is on ``core_clk`` except the register port's front end on
-``reg_clk``. Each reset port asserts asynchronously and is released through
-``txlc_reset_sync`` in its own domain, two cycles of that clock after the
-port rises. All other flip-flops take a synchronous reset from that
-output, because no ASAP7 scan flip-flop has an asynchronous reset. A
-domain is out of reset from the cycle in which its synchronizer releases,
-and stream samples before that point are ignored.
+``reg_clk``. Each reset port clears ``txlc_reset_sync`` of its own domain
+asynchronously, and the synchronizer releases two cycles of that clock
+after the port rises. Two ordinary flip-flops of the domain follow the
+synchronizer, and every other flip-flop takes a synchronous reset from the
+second, because no ASAP7 scan flip-flop has an asynchronous reset. The
+synchronizer's output falls at any time, so the first of the two can go
+metastable on the assertion and the second gives the whole domain one
+clean edge. Both edges of the reset then reach every flip-flop of the
+domain on the same clock edge and are timed like any other path. A reset
+that reached the address and write enable of a memory on different edges
+could otherwise write a word to the wrong address.
+
+The domain's flip-flops take their reset values at the third clock edge
+after the port falls, so the clock must run during a reset. The domain is
+out of reset four cycles after the port rises, and stream samples before
+that point are ignored.
 
 What each reset alone does at the pins is given in the *TXLC interface*,
 section Resets.
@@ -257,7 +288,13 @@ The core's acknowledge flag and read data hold are cleared by the falling
 synchronized request, not by ``core_rst_n``, so an acknowledge never
 carries data that a reset has cleared. The register side's address and data
 holds have no reset, so a request that the core has already seen is
-performed with the values requested.
+performed with the values requested. The core performs an access at most
+once, and only while the synchronized request is high. An access that
+still waits (a ``COEF_WRITE`` waiting for a free cycle, or a capture read
+waiting behind a capture write) when the synchronized request falls is
+dropped, neither performed nor acknowledged. A request that
+``reg_rst_n`` cuts is therefore performed before the cut or not at all,
+and never with the address or data of the request after it.
 
 .. table:: Modes
 
@@ -272,7 +309,9 @@ Full scan uses eight chains of equal length within one flip-flop.
 Flip-flops are swapped to scan cells after floorplan and stitched by
 location after global placement. The ``reg_clk`` flip-flops lead one chain
 and a lockup latch follows them. The reset synchronizer flip-flops stay out
-of the chains, and ``test_mode`` bypasses them. No chain ends on a
+of the chains, and ``test_mode`` bypasses them. The two reset pipeline
+flip-flops behind each synchronizer are ordinary scan flip-flops in the
+chains. No chain ends on a
 synchronizer's first stage. The scan ports are in the RTL, with
 ``scan_out`` tied low until the chains are stitched. Clock gates (ASAP7
 ``ICGx1``) sit on the capture word registers and on the coefficient staging
