@@ -194,9 +194,10 @@ stream samples before that point are ignored.
                                      performed. A ``COEF_WRITE`` waiting for a free cycle is performed
                                      after the reset, with the staging registers as the reset left
                                      them (zeros).
-   ``reg_rst_n`` alone               ``reg_ack`` is low. A request cut by the reset is performed once
-                                     or not at all, never twice, and never with changed address or
-                                     data. An access that the core has seen but not yet performed (a
+   ``reg_rst_n`` alone               ``reg_ack`` is low from the third ``reg_clk`` edge after the fall
+                                     and can still rise at the first two. A request cut by the reset
+                                     is performed once or not at all, never twice, and never with
+                                     changed address or data. An access that the core has seen but not yet performed (a
                                      ``COEF_WRITE`` waiting for a free cycle) is dropped when the
                                      synchronized request falls, and the next request is performed
                                      with its own values. The core keeps running.
@@ -207,7 +208,9 @@ stream samples before that point are ignored.
                                      still rises within four cycles of the edge that takes it.
    ``reg_req`` held high through     Taken as a new request after the release and performed a second
    ``reg_rst_n``                     time. The master shares ``reg_rst_n`` and must hold ``reg_req``
-                                     low while it is asserted.
+                                     low from the fall until the register domain's release, four
+                                     ``reg_clk`` cycles after the rise. A request raised earlier can
+                                     take the acknowledge of the access that the reset cut.
    ================================  =================================================================
 
 Test mode
