@@ -34,7 +34,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=cadence", "+test=ring", "+test=sets", "+test=saturation",
-                 "+test=status", "+test=latency", "+test=capture", "+test=core_reset", "+test=reg_reset"]
+                 "+test=status", "+test=latency", "+test=capture", "+test=core_reset", "+test=reg_reset",
+                 "+test=late_rx", "+test=capture_align"]
   },
   "spec": "doc/specification.rst",
   "model": "model/txlc_model.py",

@@ -261,6 +261,7 @@ class Segment:
     def _run_sweeps(self):
         history = [((0, 0), (0, 0))] * HISTORY
         self.estimates = []
+        self.ring_pairs = []
         self.clipped_sweeps = 0
         for number, (cycle, _, _) in enumerate(self.taken):
             delay = self._field(ADDR_ALIGN, cycle + 1) & 0xFF
@@ -268,8 +269,10 @@ class Segment:
             if source >= 0:
                 pair = self.taken[source]
                 entry = (square(pair[1]), conjugate(pair[2]))
+                self.ring_pairs.append((pair[1], pair[2]))
             else:
                 entry = ((0, 0), (0, 0))
+                self.ring_pairs.append((0, 0))
             history = [entry] + history[:-1]
 
             def offset_of(write):
@@ -317,34 +320,55 @@ class Segment:
         rx_at = {r: data for r, data in self.rxs if r >= 0}
         enabled = False
         queue = []
+        state = None
         first = None
         pairing = False
         self.pairing_spans = []
+        self.overflows = []
         self.results = {}
         for cycle in sorted(times):
             now_enabled = bool(self._field(ADDR_CTRL, cycle) & 1)
             if now_enabled != enabled:
                 enabled = now_enabled
                 queue = []
+                state = "wait" if enabled else None
                 first = None
                 if pairing:
                     self.pairing_spans[-1][1] = cycle
                     self.pairing_spans[-1][2] = [w for w in self.by_addr[ADDR_CTRL]
                                                  if w.visible == cycle][-1]
                 pairing = False
+            gap = (self._field(ADDR_ALIGN, cycle) >> 16) & 0xF
+
+            # A receive sample that takes from a full queue makes room for
+            # an estimate of the same cycle
+            takes = (cycle in rx_at and state == "queue" and queue
+                     and (pairing or cycle >= first + gap))
+            overflow = False
             for number in estimates_at.get(cycle, []):
-                if not enabled:
-                    continue
-                if first is None:
+                if state == "armed":
+                    state = "queue"
                     first = cycle
-                if len(queue) == QUEUE_DEPTH:
-                    self.events.append((cycle, OVERFLOW))
-                else:
                     queue.append(number)
+                elif state == "queue" and len(queue) < QUEUE_DEPTH + (1 if takes else 0):
+                    queue.append(number)
+                elif state == "queue":
+                    # Empty the queue and wait for the receive stream again
+                    self.events.append((cycle, OVERFLOW))
+                    self.overflows.append(cycle)
+                    overflow = True
+                    queue = []
+                    state = "wait"
+                    first = None
+                    if pairing:
+                        self.pairing_spans[-1][1] = cycle
+                    pairing = False
             if cycle in rx_at:
                 data = rx_at[cycle]
-                gap = (self._field(ADDR_ALIGN, cycle) >> 16) & 0xF
-                if enabled and not pairing and first is not None and cycle >= first + gap:
+                # A sample in the cycle of the overflow does not restart the wait
+                if state == "wait" and not overflow:
+                    state = "armed"
+                if state == "queue" and not pairing and cycle >= first + gap:
                     pairing = True
                     self.pairing_spans.append([cycle, None, None])
                 if pairing and queue:
@@ -356,19 +380,38 @@ class Segment:
                     self.results[cycle] = (data, None)
                 else:
                     self.results[cycle] = (data, None)
+            if len(queue) > QUEUE_DEPTH:
+                raise ValueError("queue holds %d estimates at %d" % (len(queue), cycle))
 
     def _run_capture(self):
         start_writes = [w for w in self.writes if w.addr == ADDR_CAPTURE and w.data & 1]
         starts = [w.visible for w in start_writes]
         self.captures = []
+        rx_cycles = sorted(self.results)
         for index, start in enumerate(starts):
             stop = starts[index + 1] if index + 1 < len(starts) else None
-            cars = [(c, d1, d2) for c, d1, d2 in self.taken
-                    if c >= start and (stop is None or c < stop)][:CAPTURE_SAMPLES]
-            outputs = [(r + RESIDUAL_LATENCY, self.results[r][0]) for r in sorted(self.results)
-                       if r + RESIDUAL_LATENCY >= start
-                       and (stop is None or r + RESIDUAL_LATENCY < stop)][:CAPTURE_SAMPLES]
-            record = {"start": start, "done": None, "stores": [], "write": start_writes[index]}
+            numbers = [n for n, (c, _, _) in enumerate(self.taken)
+                       if c >= start and (stop is None or c < stop)][:CAPTURE_SAMPLES]
+
+            # Carrier pairs as they leave the ring
+            cars = [(self.taken[n][0],) + self.ring_pairs[n] for n in numbers]
+
+            # Residuals from the receive sample that meets the estimate of m0
+            outputs = []
+            first_rx = None
+            if numbers:
+                usable = self.estimates[numbers[0]][0]
+                for r in rx_cycles:
+                    gap = (self._field(ADDR_ALIGN, r) >> 16) & 0xF
+                    if r >= usable + gap:
+                        first_rx = r
+                        break
+            if first_rx is not None:
+                outputs = [(r + RESIDUAL_LATENCY, self.results[r][0]) for r in rx_cycles
+                           if r >= first_rx
+                           and (stop is None or r + RESIDUAL_LATENCY < stop)][:CAPTURE_SAMPLES]
+            record = {"start": start, "done": None, "stores": [], "write": start_writes[index],
+                      "first": numbers[0] if numbers else None, "first_rx": first_rx}
             for word in range(CAPTURE_SAMPLES // 4):
                 group = cars[4 * word:4 * word + 4]
                 if len(group) == 4:
@@ -420,10 +463,8 @@ class Segment:
             if not cleared:
                 value |= bit
         for start, stop, closing in self.pairing_spans:
-            if closing is not None and done_by(closing):
-                stop = when(closing)
-            else:
-                stop = None
+            if closing is not None:
+                stop = when(closing) if done_by(closing) else None
             if start < cycle and (stop is None or cycle < stop):
                 value |= PAIRING
         started = [record for record in self.captures

@@ -26,7 +26,7 @@ VISIBLE_LAST = 10
 EDGE_MARGIN = 2
 ACCESS_MIN = 26
 ACCESS_MAX = 75
-RELEASE = 2
+RELEASE = 4
 DRAIN = 32
 
 # Sweep read offset after the carrier sample at the pins, as far as the
@@ -52,10 +52,19 @@ EDGE = 1 << 2
 REG_RESET = 1 << 3
 AFTER_RELEASE = 1 << 4
 ACK_AFTER = 1 << 5
+EARLY_REQUEST = 1 << 6
 SLOW = 1 << 7
 
-# core reset step flags
-STEP_READ = 1 << 0
+# core reset step kinds
+STEP_READ = 1
+STEP_COEF = 2
+STEP_PLAIN = 3
+
+# reads whose value depends on the cycle in which a write took effect
+CANDIDATE = 1 << 8
+SAME_READ = 1 << 9
+FIRST_READ = 1 << 10
+LAST_READ = 1 << 11
 
 # header flags
 HEADER_WORKLOAD = 1 << 0
@@ -243,7 +252,7 @@ class Case:
                                          % self.name)
                     access.visible = (access.visible[0], access.visible[1] + EDGE_MARGIN)
                 if access.flags & REG_RESET:
-                    edges = (access.arg & 0xFF) + ((access.arg >> 8) & 0xFF) + 1
+                    edges = (access.arg & 0xFF) + ((access.arg >> 8) & 0xFF) + 3
                     previous_release_low = r_low + math.floor(edges * 5.26) - 1
                     previous_release_high = r_high + math.ceil(edges * 5.37) + 1
                     r_low = previous_release_low
@@ -257,6 +266,7 @@ class Case:
             last_event = max([c.cycle for c in phase.cars] + [r.cycle for r in phase.rxs] + [0])
             end = max(base + last_event + DRAIN, r_high)
             end += 600 * len(phase.steps)
+            phase.end = end
         self.length = end
 
     # model runs
@@ -267,14 +277,28 @@ class Case:
         for phase in self.phases:
             for reset in phase.resets:
                 at = phase.base + reset.cycle
-                cuts[-1] = (cuts[-1][0], at)
+                cuts[-1] = (cuts[-1][0], at + 1)
                 cuts.append((at + reset.length + RELEASE, None))
-            if phase.steps and phase is not self.phases[-1]:
-                raise ValueError("core reset steps must be the last phase of a run")
-        cuts[-1] = (cuts[-1][0], self.length + 1000)
+            if not phase.steps:
+                continue
+
+            # Steps leave the history unknown unless no carrier comes, and
+            # a run goes on after them only from a fresh reset
+            if cuts[-1][1] is None:
+                cuts[-1] = (cuts[-1][0], phase.base)
+            following = self.phases.index(phase) + 1
+            if following == len(self.phases) or self.phases[following].steps:
+                continue
+            if any(step.read not in (STEP_COEF, STEP_PLAIN) for step in phase.steps):
+                raise ValueError("%s: only coefficient write steps may have phases after them"
+                                 % self.name)
+            cuts.append((phase.end, None))
+            self.outcomes_from[phase.end] = phase.outcomes
+        if cuts[-1][1] is None:
+            cuts[-1] = (cuts[-1][0], self.length + 1000)
         return cuts
 
-    def _model(self, start, stop, variant, late_store=False):
+    def _model(self, start, stop, variant, late_store=False, override=None, coef=None):
         cars = []
         rxs = []
         for phase in self.phases:
@@ -289,7 +313,7 @@ class Case:
         writes = []
         first = []
         for access in self.all_accesses:
-            if not access.we or access.reset_cut:
+            if not access.we or access.reset_cut or getattr(access, "dropped", False):
                 continue
             late = access is variant or variant == "all"
             offset = OFFSET_FIRST if late else OFFSET_LAST
@@ -307,11 +331,13 @@ class Case:
             if not start <= low < stop:
                 continue
             visible = (high if late else low) - start
+            if override and access in override:
+                visible = override[access] - start
             write = m.Write(access.addr, access.data, visible, offset, order=access.order)
             write.access = access
             writes.append(write)
         writes = first + writes
-        coef = dict(self.coef)
+        coef = dict(self.coef if coef is None else coef)
         capture = dict(self.capture)
         segment = m.Segment(cars, rxs, writes, coef, capture, self.lanes,
                             STORE_LAST if late_store else STORE_FIRST)
@@ -323,6 +349,8 @@ class Case:
         for order, access in enumerate(self.all_accesses):
             access.reset_cut = False
             access.order = order
+        self.outcomes_from = {}
+        self.alternative_words = {}
         segments = self._segments()
         clones = []
         for access in self.all_accesses:
@@ -347,10 +375,11 @@ class Case:
                     if segments[index][1] <= cycle < start:
                         rx.flags |= IGNORED
                         rx.expected = rx.alternate = rx.data
-                    elif segments[index][1] - 3 <= cycle < segments[index][1]:
-                        rx.flags |= OPTIONAL
 
     def _resolve_segment(self, start, stop):
+        for addr, (word, other_word) in self.outcomes_from.get(start, {}).items():
+            self.coef[addr] = word
+            self.alternative_words[addr] = other_word
         base = self._model(start, stop, None)
         late_store = self._model(start, stop, None, late_store=True)
         rx_items = []
@@ -368,6 +397,20 @@ class Case:
                 rx.flags |= PAIRED
                 rx.source = base.estimates[rx.number][2]
             rx.alternate = rx.expected
+
+        # A coefficient word that core reset steps left at one of two values
+        if self.alternative_words:
+            coef = dict(self.coef)
+            coef.update(self.alternative_words)
+            other = self._model(start, stop, None, coef=coef)
+            self.groups = getattr(self, "groups", 0) + 1
+            for cycle, rx in rx_items:
+                value = other.residual_at(cycle)
+                if value[0] != rx.expected:
+                    rx.group = self.groups
+                    rx.alternate = value[0]
+                    rx.flags |= ALTERNATE
+                    self.word_outcome_residuals = getattr(self, "word_outcome_residuals", 0) + 1
 
         # vary each setting that meets traffic
         owner = {}
@@ -415,7 +458,7 @@ class Case:
 
         # reads
         for access in self.all_accesses:
-            if access.we or access.reset_cut:
+            if access.we or access.reset_cut or getattr(access, "outcome_of", None):
                 continue
             low, high = access.visible
             if not start <= low < stop:
@@ -437,14 +480,44 @@ class Case:
             if access.alt is not None:
                 access.flags |= ALT_OK
 
+        self._resolve_outcomes(start, stop, base)
         self.coef = base.coef
         base.commit_capture()
         self.capture = base.capture
         self.segment_models = getattr(self, "segment_models", []) + [(start, base)]
 
+    def _resolve_outcomes(self, start, stop, base):
+        """Values of the reads that follow a capture start whose cycle
+        decides the first sample, one list entry per first sample."""
+        for write in self.all_accesses:
+            reads = getattr(write, "outcome_reads", None)
+            if not reads or not start <= write.visible[0] < stop:
+                continue
+            by_first = {}
+            for cycle in range(write.visible[0], write.visible[1] + 1):
+                first = next((n for n, (c, _, _) in enumerate(base.taken) if c >= cycle - start), None)
+                by_first.setdefault(first, cycle)
+            write.outcomes = []
+            for first, cycle in sorted(by_first.items(), key=lambda item: item[1]):
+                model = self._model(start, stop, None, override={write: cycle})
+                record = model.captures[[r["write"].access for r in model.captures].index(write)]
+                values = []
+                for read in reads:
+                    low, high = read.visible
+                    value = model.read(read.addr, low - start, read.order)
+                    if value is None or value != model.read(read.addr, high - start, read.order):
+                        raise ValueError("%s: read of 0x%04x is not stable in its window"
+                                         % (self.name, read.addr))
+                    values.append(value)
+                write.outcomes.append((first, record, values))
+            for index, read in enumerate(reads):
+                read.candidates = [values[index] for _, _, values in write.outcomes]
+            for check in getattr(write, "outcome_checks", []):
+                check(write, base)
+
     def _check_reads(self, start, stop, base, other, varied):
         for access in self.all_accesses:
-            if access.we:
+            if access.we or getattr(access, "outcome_of", None):
                 continue
             low, high = access.visible
             if not start <= low < stop:
@@ -488,12 +561,25 @@ class Case:
                 if access.flags & ACK_AFTER:
                     arg = access.not_before
                 alt = access.alt if access.alt is not None else access.expected
+                candidates = getattr(access, "candidates", None)
+                if candidates is not None:
+                    reads = access.outcome_of.outcome_reads
+                    for number, value in enumerate(candidates):
+                        flags = access.flags | CANDIDATE | (SAME_READ if number else 0)
+                        if access is reads[0]:
+                            flags |= FIRST_READ
+                        if access is reads[-1] and number == len(candidates) - 1:
+                            flags |= LAST_READ
+                        out.append("W %x %x %x %x %04x %08x %08x %08x %08x %x" % (
+                            flags, low, high, access.we, access.addr, access.data,
+                            value, value, 0xFFFFFFFF, number))
+                    continue
                 out.append("W %x %x %x %x %04x %08x %08x %08x %08x %x" % (
                     access.flags, low, high, access.we, access.addr, access.data,
                     access.expected & 0xFFFFFFFF, alt & 0xFFFFFFFF, access.mask, arg))
             for step in phase.steps:
                 out.append("R %x %x %x %04x %08x %08x" % (
-                    STEP_READ if step.read else 0, step.offset & 0xFF, step.length,
+                    int(step.read), step.offset & 0xFF, step.length,
                     step.addr, step.data, step.old))
         out.append("E")
         return out
@@ -889,10 +975,18 @@ def case_status(lanes):
     case.write(m.ADDR_STATUS, m.EARLY | m.MISMATCH)
     case.read(m.ADDR_STATUS).want = 0
 
-    # OVERFLOW: estimates with no receive samples
+    # No receive sample yet: estimates are not queued and nothing overflows
     case.write(m.ADDR_ALIGN, 0)
     case.write(m.ADDR_CTRL, 1)
     case.phase()
+    for slot in range(4):
+        case.car(8 + 8 * slot, case.sample(), case.sample())
+    case.phase(idle=24)
+    case.read(m.ADDR_STATUS).want = 0
+
+    # OVERFLOW: estimates after a receive sample with no more to take them
+    case.phase()
+    case.rx(4, case.sample())
     for slot in range(4):
         case.car(8 + 8 * slot, case.sample(), case.sample())
     case.phase(idle=24)
@@ -901,17 +995,19 @@ def case_status(lanes):
     case.write(m.ADDR_STATUS, m.OVERFLOW)
     case.read(m.ADDR_STATUS).want = 0
 
-    # OVERFLOW while pairing waits to start: the third estimate is dropped
-    # and the first two are taken in order
+    # OVERFLOW while pairing waits to start: the queue empties, the next
+    # receive sample starts the wait again, and pairing has not started
+    # when the last one comes
     case.write(m.ADDR_ALIGN, 15 << 16)
     case.write(m.ADDR_CTRL, 1)
     case.phase()
+    case.rx(4, case.sample())
     for slot in range(4):
         case.car(8 + 8 * slot, case.sample(), case.sample())
     for cycle in (8 + 42, 8 + 43, 8 + 50):
         case.rx(cycle, case.sample())
     case.phase(idle=24)
-    case.read(m.ADDR_STATUS).want = m.OVERFLOW | m.PAIRING
+    case.read(m.ADDR_STATUS).want = m.OVERFLOW
     case.write(m.ADDR_CTRL, 0)
     case.write(m.ADDR_STATUS, m.OVERFLOW)
     case.write(m.ADDR_ALIGN, 0)
@@ -920,6 +1016,7 @@ def case_status(lanes):
     # UNDERRUN with a late estimate, which the next receive sample takes
     case.write(m.ADDR_CTRL, 1)
     case.phase()
+    case.rx(4, case.sample())
     for slot in range(3):
         case.car(8 + 8 * slot, case.sample(), case.sample())
     for cycle in (8 + 22, 8 + 29, 8 + 37, 8 + 39):
@@ -955,6 +1052,7 @@ def case_latency(lanes):
         case.write(m.ADDR_CTRL, 0)
         case.write(m.ADDR_CTRL, 1)
         case.phase()
+        case.rx(60, case.sample()).paired_wanted = False
         case.car(100, case.sample(), case.sample())
         probe = case.rx(100 + receive_delay, case.sample(), PROBE, probe=receive_delay)
         probe.paired_wanted = receive_delay >= m.ESTIMATE_LATENCY
@@ -1032,7 +1130,8 @@ def case_capture(lanes):
 
 def case_core_reset(lanes):
     case = Case("core_reset", 9, lanes)
-    start_run(case, sets=(0, 1))
+    start_run(case, sets=(0, 1, 4, 5))
+    case.write_coefficients(42, [(0, 0)] * lanes)
     case.write(m.ADDR_ALIGN, 0 | 4 << 16)
     case.write(m.ADDR_CTRL, 1 | 1 << 4)
 
@@ -1044,7 +1143,7 @@ def case_core_reset(lanes):
     waiting.across_reset = True
     eight_cycle_block(case, 72, 30)
     case.core_reset(16 + 8 * 70 + 3)
-    release = 16 + 8 * 70 + 3 + 8 + 2
+    release = 16 + 8 * 70 + 3 + 8 + 4
 
     # Samples in the last ignored cycle and the first cycle out of reset
     case.car(release - 1, case.sample(), case.sample())
@@ -1075,6 +1174,39 @@ def case_core_reset(lanes):
         case.step(True, offset, m.ADDR_ALIGN, 0, 0x000A0055)
     for offset in range(-10, 21):
         case.step(False, offset, m.ADDR_ALIGN, 0x00050033, 0)
+
+    # Core reset stepped across a write of coefficient word 42 (set 5,
+    # phase 2), with no carriers.  The write is performed before the reset
+    # or after it from cleared staging registers, so word 42 ends as the
+    # new word or as zeros, its old value, and no other word changes.
+    phase = case.phase(idle=8)
+    offsets = list(range(-6, 13)) + [2]
+    for number, offset in enumerate(offsets):
+        values = [(-900 + 97 * number + 150 * lane, 800 - 61 * number - 110 * lane)
+                  for lane in range(lanes)]
+        for lane in range(lanes):
+            case.step(STEP_PLAIN, 0, m.ADDR_COEF_STAGE + lane, m.stage_value(*values[lane]), 0)
+        case.step(STEP_COEF, offset, m.ADDR_COEF_WRITE, 42, 0)
+    last = m.coefficient_word([m.stage_value(*value) for value in values], lanes)
+    phase.outcomes = {42: (last, 0)}
+
+    # Read every word that a partly reset address could reach, through the
+    # estimates of sets 0, 1, 4 and 5 with the pruning table at reset
+    for coefficient_set in (0, 1, 4, 5):
+        case.phase()
+        case.write(m.ADDR_ALIGN, 0 | 4 << 16)
+        case.write(m.ADDR_CTRL, 1 | coefficient_set << 4)
+        case.phase()
+        case.rx(8, case.sample())
+        eight_cycle_block(case, 12, 30)
+        case.phase(idle=24)
+        case.read(m.ADDR_STATUS).want = m.PAIRING
+        case.write(m.ADDR_CTRL, 0)
+
+    def check():
+        if not getattr(case, "word_outcome_residuals", 0):
+            raise ValueError("core_reset: no residual shows word 42")
+    case.checks = [check]
     return case
 
 
@@ -1095,7 +1227,7 @@ def case_reg_reset(lanes):
     for offset in range(1, 9):
         new = m.stage_value(-300 * offset, 250 * offset)
         case.write(m.ADDR_COEF_STAGE + 2, new, flags=REG_RESET, arg=offset | 3 << 8)
-        case.read(m.ADDR_COEF_STAGE + 2, flags=AFTER_RELEASE,
+        case.read(m.ADDR_COEF_STAGE + 2, flags=AFTER_RELEASE | EARLY_REQUEST,
                   alt=stage[2] if offset <= 2 else None)
         stage[2] = new
         case.read(m.ADDR_COEF_STAGE + 1)
@@ -1131,6 +1263,65 @@ def case_reg_reset(lanes):
     case.phase(idle=24)
     eight_cycle_block(case, 40, 30)
 
+    # Coefficient write to word 3 cut by a register reset while it waits
+    # in traffic with no free cycle, then new staging values and a write to
+    # word 6 that waits for the pause.  Word 3 keeps its old value.
+    for lane in range(lanes):
+        case.write(m.ADDR_COEF_STAGE + lane, m.stage_value(700 - 90 * lane, -650 + 70 * lane))
+    case.phase()
+    eight_cycle_block(case, 90, 30)
+    cut = case.write(m.ADDR_COEF_WRITE, 3, window=40, flags=REG_RESET, arg=8 | 2 << 8)
+    cut.dropped = True
+    case.read(m.ADDR_COEF_STAGE + 0, flags=AFTER_RELEASE)
+    for lane in range(lanes):
+        case.write(m.ADDR_COEF_STAGE + lane, m.stage_value(-1500 + 333 * lane, 1400 - 222 * lane))
+    case.write(m.ADDR_COEF_WRITE, 6, flags=SLOW | ACK_AFTER, not_before=16 + 8 * 89 + 8)
+    case.phase(idle=24)
+    eight_cycle_block(case, 30, 30)
+
+    # The same with a register reset pulse shorter than a reg_clk cycle and
+    # the write to word 1 requested in the first cycle after the release
+    for lane in range(lanes):
+        case.write(m.ADDR_COEF_STAGE + lane, m.stage_value(1010 - 77 * lane, -990 + 55 * lane))
+    case.phase()
+    eight_cycle_block(case, 60, 30)
+    cut = case.write(m.ADDR_COEF_WRITE, 0, window=40, flags=REG_RESET, arg=8 | 0 << 8)
+    cut.dropped = True
+    case.write(m.ADDR_COEF_WRITE, 1, flags=SLOW | ACK_AFTER | AFTER_RELEASE,
+               not_before=16 + 8 * 59 + 8)
+    case.phase(idle=24)
+    eight_cycle_block(case, 30, 30)
+
+    # The same with the pause before the next request: word 2 keeps its
+    # old value
+    for lane in range(lanes):
+        case.write(m.ADDR_COEF_STAGE + lane, m.stage_value(-444 + 21 * lane, 1777 - 300 * lane))
+    case.phase()
+    eight_cycle_block(case, 30, 30)
+    cut = case.write(m.ADDR_COEF_WRITE, 2, window=40, flags=REG_RESET, arg=8 | 2 << 8)
+    cut.dropped = True
+    case.read(m.ADDR_COEF_STAGE + 1, window=16 + 8 * 30 + 40)
+    case.phase(idle=24)
+    eight_cycle_block(case, 30, 30)
+
+    # The same at 122.88 MS/s, where the first write finds a free cycle
+    # before the register reset
+    for lane in range(lanes):
+        case.write(m.ADDR_COEF_STAGE + lane, m.stage_value(1200 - 45 * lane, 300 + 190 * lane))
+    case.phase()
+    carriers = cadence(120, 0.45, start=16)
+    stream(case, carriers, 27, 0, first_rx=0)
+    case.write(m.ADDR_COEF_WRITE, 4, window=40, flags=REG_RESET | ALT_OK, arg=16 | 2 << 8)
+    case.read(m.ADDR_COEF_STAGE + 0, flags=AFTER_RELEASE)
+    for lane in range(lanes):
+        case.write(m.ADDR_COEF_STAGE + lane, m.stage_value(-333 * lane, 1900 - 500 * lane))
+    coef_write = case.write(m.ADDR_COEF_WRITE, 7, flags=SLOW | ALT_OK)
+    coef_write.arg = 12
+    case.phase(idle=24)
+    eight_cycle_block(case, 30, 30)
+    case.phase(idle=24)
+    case.read(m.ADDR_STATUS).want = m.PAIRING
+
     # Register reset after a capture start has been performed
     case.phase()
     case.write(m.ADDR_CAPTURE, 1, flags=REG_RESET, arg=2 | 3 << 8, window=20)
@@ -1146,6 +1337,146 @@ def case_reg_reset(lanes):
     return case
 
 
+def receive_cadence(case, carriers, x_min, rx_phase, indices):
+    """Receive samples of the given transmit indices on their own
+    122.88 MS/s phase, x_min or x_min + 1 cycles after their carriers."""
+    start = carriers[0]
+    spread = [math.floor(k * m.STREAM_PERIOD + rx_phase) - (carriers[k] - start)
+              for k in range(len(carriers))]
+    shift = x_min - min(spread)
+    items = []
+    for index in indices:
+        cycle = start + math.floor(index * m.STREAM_PERIOD + rx_phase) + shift
+        items.append(case.rx(cycle, case.sample(20000), index=index))
+    return items
+
+
+def check_restarts(case, items, restarts):
+    """Receive samples pair with their own estimates, except the one that
+    each start of the receive stream waits for."""
+    paired = 0
+    for rx in items:
+        if rx.index < 0:
+            continue
+        if rx.index in restarts:
+            if rx.number is not None:
+                raise ValueError("%s: receive index %d, which starts the wait, took an estimate"
+                                 % (case.name, rx.index))
+            continue
+        if rx.number is None:
+            raise ValueError("%s: receive index %d passed unchanged" % (case.name, rx.index))
+        if rx.source != rx.index + case.offset:
+            raise ValueError("%s: receive index %d paired with sample %d"
+                             % (case.name, rx.index, rx.source))
+        paired += 1
+    print("gen_cases: %s: %d receive samples paired with their own estimates" % (case.name, paired))
+
+
+def case_late_rx(lanes):
+    case = Case("late_rx", 11, lanes)
+    start_run(case)
+    delay, gap = m.choose_delay_gap(26)
+    case.write(m.ADDR_ALIGN, delay | gap << 16)
+    checks = []
+    case.offset = 0
+    taken = 0
+
+    # CTRL.ENABLE set with the carriers running and the receive stream
+    # starting at least ten samples later
+    for car_phase, rx_phase, first in ((0.1, 0.6, 16), (0.85, 0.3, 17), (0.5, 0.95, 20)):
+        case.phase()
+        carriers = cadence(48, car_phase, start=12)
+        for cycle in carriers:
+            case.car(cycle, case.sample(), case.sample())
+        items = receive_cadence(case, carriers, 26, rx_phase, range(first, 48))
+        case.write(m.ADDR_CTRL, 1, window=40)
+        case.phase(idle=24)
+        case.read(m.ADDR_STATUS).want = m.PAIRING
+        case.write(m.ADDR_CTRL, 0)
+        checks.append((items, {first}, taken))
+        taken += len(carriers)
+
+    # Receive stream stopped for 3, 9 and 5 samples while pairing runs:
+    # the queue overflows, samples pass unchanged, and pairing starts again.
+    # In the last stop one receive sample comes in the first cycle in which
+    # the third estimate can be used.  It takes the oldest estimate from the
+    # full queue, so the third one is queued and the next one overflows.
+    case.write(m.ADDR_CTRL, 1)
+    case.phase()
+    carriers = cadence(100, 0.2, start=12)
+    for cycle in carriers:
+        case.car(cycle, case.sample(), case.sample())
+    indices = [k for k in range(100) if not 30 <= k < 33 and not 60 <= k < 69 and not 75 <= k < 80]
+    items = receive_cadence(case, carriers, 26, 0.7, indices)
+    extra = case.rx(carriers[77] + m.ESTIMATE_LATENCY, case.sample(20000), index=-1)
+    case.phase(idle=24)
+    case.read(m.ADDR_STATUS).want = m.OVERFLOW | m.PAIRING
+    case.write(m.ADDR_STATUS, m.OVERFLOW)
+    case.read(m.ADDR_STATUS).want = m.PAIRING
+    case.write(m.ADDR_CTRL, 0)
+    checks.append((items, {0, 33, 69, 80}, taken))
+
+    def check_extra():
+        if extra.number is None or extra.source != taken + 75:
+            raise ValueError("late_rx: the sample in the stop did not take estimate 75")
+
+    def check():
+        for items, restarts, offset in checks:
+            case.offset = offset
+            check_restarts(case, items, restarts)
+        check_extra()
+    case.checks = [check]
+    return case
+
+
+def case_capture_align(lanes):
+    case = Case("capture_align", 12, lanes)
+    start_run(case)
+    starts = 0
+
+    def aligned(write, base):
+        for first, record, _ in write.outcomes:
+            if record["first_rx"] is None:
+                raise ValueError("capture_align: no residual record")
+            if write.enable and base.results[record["first_rx"]][1] != first:
+                raise ValueError("capture_align: residual 0 of the start at %d is not paired with "
+                                 "the estimate of sample %d" % (write.visible[0], first))
+
+    # Starts at each cycle of two sample periods, with D = 0 and D = 2 and
+    # pairing running, then two with CTRL.ENABLE low.  The start is
+    # performed on the reg_clk grid, so the carriers move by one cycle
+    # from one start to the next while the start's window stays.
+    for x_min, enable, shifts in ((26, 1, range(16)), (45, 1, range(16)), (26, 0, (3, 7))):
+        delay, gap = m.choose_delay_gap(x_min)
+        case.phase()
+        case.write(m.ADDR_CTRL, 0)
+        case.write(m.ADDR_ALIGN, delay | gap << 16)
+        case.write(m.ADDR_CTRL, enable)
+        for shift in shifts:
+            case.phase()
+            carriers = cadence(24, 0.3, start=16 + shift)
+            stream(case, carriers, x_min, delay, first_rx=-delay)
+            start = case.write(m.ADDR_CAPTURE, 1, window=48)
+            start.enable = enable
+            start.outcome_checks = [aligned]
+            case.phase(idle=24)
+            reads = [case.read(m.ADDR_CAP_CAR1 + k) for k in range(5)]
+            reads += [case.read(m.ADDR_CAP_CAR2)]
+            reads += [case.read(m.ADDR_CAP_RES + k) for k in range(5)]
+            for read in reads:
+                read.outcome_of = start
+            start.outcome_reads = reads
+            starts += 1
+    case.phase()
+    case.write(m.ADDR_CTRL, 0)
+
+    def check():
+        count = sum(len(getattr(a, "outcomes", [])) for p in case.phases for a in p.accesses)
+        print("gen_cases: capture_align: %d starts, %d first samples in their windows" % (starts, count))
+    case.checks = [check]
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lanes", type=int, default=m.LANES)
@@ -1153,7 +1484,8 @@ def main():
     parser.add_argument("--only", nargs="*")
     arguments = parser.parse_args()
     builders = [case_workload, case_cadence, case_ring, case_sets, case_saturation, case_status,
-                case_latency, case_capture, case_core_reset, case_reg_reset]
+                case_latency, case_capture, case_core_reset, case_reg_reset, case_late_rx,
+                case_capture_align]
     for builder in builders:
         name = builder.__name__[len("case_"):]
         if arguments.only and name not in arguments.only:

@@ -96,9 +96,59 @@ def test_pairing():
     check("status", segment.status(60), m.EARLY | m.UNDERRUN | m.PAIRING)
 
 
+def test_pairing_start():
+    # Estimates at 22, 30 and 38 come before any receive sample and are
+    # not queued.  The receive sample at 40 starts the wait, the estimate
+    # at 46 is q0, and the sample at 47 pairs with it (G = 0)
+    coef = {phase: m.coefficient_word([m.stage_value(16, 0)] * m.LANES) for phase in range(8)}
+    cars = [(8 * k, 1, 1, m.join_iq(1000 * k, 0), 0) for k in range(4)]
+    rxs = [(40, 0x11110000), (47, 0x22220000)]
+    writes = [m.Write(m.ADDR_CTRL, 1, 0)]
+    segment = m.Segment(cars, rxs, writes, coef, {})
+    check("sample that starts the wait", segment.residual_at(40), (0x11110000, None))
+    check("first estimate after it", segment.residual_at(47)[1], 3)
+    check("no overflow before the stream", segment.status(60), m.PAIRING)
+
+
+def test_overflow_restart():
+    # Pairing runs from 22.  No receive sample from 30 to 60, so the
+    # estimate at 46 overflows; the sample at 62 starts the wait again and
+    # the estimate at 70 is the new q0
+    coef = {phase: m.coefficient_word([m.stage_value(16, 0)] * m.LANES) for phase in range(8)}
+    cars = [(8 * k, 1, 1, m.join_iq(500 * k, 0), 0) for k in range(8)]
+    rxs = [(20, 1), (22, 2), (62, 3), (66, 4), (70, 5), (78, 6)]
+    writes = [m.Write(m.ADDR_CTRL, 1, 0)]
+    segment = m.Segment(cars, rxs, writes, coef, {})
+    check("paired before the overflow", segment.residual_at(22)[1], 0)
+    check("overflow at the third estimate", segment.overflows, [46])
+    check("sample after the overflow", segment.residual_at(62), (3, None))
+    check("before the new q0", segment.residual_at(66), (4, None))
+    check("paired again at q0", segment.residual_at(70)[1], 6)
+    check("status after the restart", segment.status(90), m.OVERFLOW | m.PAIRING)
+    check("no pairing between", segment.status(64) & m.PAIRING, 0)
+
+
+def test_capture_alignment():
+    # D = 2 and G = 2: the carrier record starts with the ring output of
+    # the first sample after the start, and the residual record with the
+    # receive sample that meets its estimate
+    coef = {phase: m.coefficient_word([m.stage_value(16, 0)] * m.LANES) for phase in range(8)}
+    cars = [(8 * k, 1, 1, 0x1000 + k, 0x2000 + k) for k in range(12)]
+    rxs = [(8 * k + 30, 0x3000 + k) for k in range(-3, 10)]
+    writes = [m.Write(m.ADDR_ALIGN, 2 | 2 << 16, 0), m.Write(m.ADDR_CTRL, 1, 0),
+              m.Write(m.ADDR_CAPTURE, 1, 27)]
+    segment = m.Segment(cars, rxs, writes, coef, {})
+    record = segment.captures[0]
+    check("first sample after the start", record["first"], 4)
+    check("carrier pair 0 from the ring", segment.read(m.ADDR_CAP_CAR1, 200), 0x1002)
+    check("residual record start", record["first_rx"], 8 * 4 + 22 + 2 + 6)
+    check("residual 0 of pair 0", segment.residual_at(record["first_rx"])[1], 4)
+
+
 def main():
     for test in (test_rounding, test_square_and_conjugate, test_basis_and_term, test_sweep,
-                 test_residual, test_delay_rule, test_pairing):
+                 test_residual, test_delay_rule, test_pairing, test_pairing_start,
+                 test_overflow_restart, test_capture_alignment):
         test()
     if failures:
         print("test_model: FAIL, %d checks failed" % len(failures))
