@@ -28,8 +28,10 @@ module txlc #(
 );
 
   logic                       core_reset_n;
+  logic [1:0]                 core_reset_pipe;
   logic                       core_reset;
   logic                       reg_reset_n;
+  logic [1:0]                 reg_reset_pipe;
   logic                       reg_reset;
   logic                       request;
   logic                       write_hold;
@@ -59,6 +61,9 @@ module txlc #(
   logic                       capture_read_granted;
   logic [31:0]                capture_read_data;
   logic                       take;
+  logic                       take_mark;
+  logic                       sum_mark;
+  logic                       estimate_mark;
   logic                       mismatch;
   logic                       early;
   logic                       history_shift;
@@ -68,8 +73,6 @@ module txlc #(
   logic                       sum_first;
   logic                       sum_last;
   logic                       held_valid;
-  logic [31:0]                car1_held;
-  logic [31:0]                car2_held;
   logic [31:0]                car1_aligned;
   logic [31:0]                car2_aligned;
   logic [31:0][19:0]          square_history;
@@ -109,8 +112,19 @@ module txlc #(
     .reset_n_out (reg_reset_n)
   );
 
-  assign core_reset = !core_reset_n;
-  assign reg_reset = !reg_reset_n;
+  // Retime each reset through two plain flip-flops of its domain. The first
+  // samples the synchronizer output, which falls asynchronously, so that every
+  // other flip-flop enters and leaves reset on the same edge through a timed path.
+  always_ff @(posedge core_clk) begin
+    core_reset_pipe <= {core_reset_pipe[0], core_reset_n};
+  end
+
+  always_ff @(posedge reg_clk) begin
+    reg_reset_pipe <= {reg_reset_pipe[0], reg_reset_n};
+  end
+
+  assign core_reset = !core_reset_pipe[1];
+  assign reg_reset = !reg_reset_pipe[1];
 
   // Register port on reg_clk
   txlc_reg_port u_reg_port (
@@ -181,6 +195,8 @@ module txlc #(
     .reset         (core_reset),
     .car1_valid    (car1_valid),
     .car2_valid    (car2_valid),
+    .take_mark     (take_mark),
+    .clear_mark    (capture_start),
     .take          (take),
     .mismatch      (mismatch),
     .early         (early),
@@ -189,7 +205,8 @@ module txlc #(
     .coef_read     (coef_read),
     .coef_phase    (coef_phase),
     .sum_first     (sum_first),
-    .sum_last      (sum_last)
+    .sum_last      (sum_last),
+    .sum_mark      (sum_mark)
   );
 
   // Alignment ring
@@ -201,8 +218,6 @@ module txlc #(
     .take         (take),
     .delay        (delay),
     .held_valid   (held_valid),
-    .car1_held    (car1_held),
-    .car2_held    (car2_held),
     .car1_aligned (car1_aligned),
     .car2_aligned (car2_aligned)
   );
@@ -281,7 +296,10 @@ module txlc #(
     .term_q         (term_q),
     .sum_first      (sum_first),
     .sum_last       (sum_last),
+    .sum_mark       (sum_mark),
+    .clear_mark     (capture_start),
     .estimate_valid (estimate_valid),
+    .estimate_mark  (estimate_mark),
     .estimate       (estimate)
   );
 
@@ -308,9 +326,13 @@ module txlc #(
     .reset           (core_reset),
     .test_mode       (test_mode),
     .start           (capture_start),
+    .gap             (gap),
+    .take            (take),
+    .take_mark       (take_mark),
+    .estimate_mark   (estimate_mark),
     .carrier_valid   (held_valid),
-    .car1_sample     (car1_held),
-    .car2_sample     (car2_held),
+    .car1_aligned    (car1_aligned),
+    .car2_aligned    (car2_aligned),
     .residual_valid  (res_valid),
     .residual_sample (res_data),
     .read_request    (capture_read_request),

@@ -20,7 +20,10 @@ module txlc_cancel (
   logic [31:0] rx_data_input;
   logic [1:0]  queue_count;
   logic [31:0] queue_head;
+  logic [31:0] queue_middle;
   logic [31:0] queue_tail;
+  logic        listening;
+  logic        receive_seen;
   logic        armed;
   logic [3:0]  gap_count;
   logic        pair_now;
@@ -53,26 +56,37 @@ module txlc_cancel (
     rx_data_input <= rx_data;
   end
 
+  // Queue estimates only from the first one after a receive sample. The input
+  // register holds a receive sample one cycle after the pins, so an estimate in
+  // that same cycle is already later than the sample.
+  assign receive_seen = listening || rx_valid_input;
+
   // Pair from the first receive sample at least G cycles after the first estimate
   assign pair_now = enable && (pairing || (armed && gap_count >= gap));
   assign pop = rx_valid_input && pair_now && queue_count != 2'd0;
-  assign push = enable && estimate_valid;
+  assign push = enable && estimate_valid && receive_seen;
   assign remaining = queue_count - {1'b0, pop};
   assign use_estimate = pair_now && queue_count != 2'd0;
-  assign overflow = push && remaining == 2'd2;
   assign underrun = rx_valid_input && pair_now && queue_count == 2'd0;
 
+  // Overflow one cycle after the third estimate is queued, unless the receive
+  // sample at the pins in the estimate's own cycle takes from the queue. That
+  // sample reaches the input register one cycle after the estimate register,
+  // so the queue holds a third entry for that one cycle.
+  assign overflow = queue_count == 2'd3 && !pop;
+
+  // Empty the queue on an overflow and wait for the receive stream again
   always_ff @(posedge clock) begin
-    if (reset || !enable) begin
+    if (reset || !enable || overflow) begin
       queue_count <= 2'd0;
+      listening <= 1'b0;
       armed <= 1'b0;
       gap_count <= 4'd0;
       pairing <= 1'b0;
     end else begin
-      if (push && remaining != 2'd2)
-        queue_count <= remaining + 2'd1;
-      else
-        queue_count <= remaining;
+      queue_count <= remaining + {1'b0, push};
+      if (receive_seen)
+        listening <= 1'b1;
       if (push && !armed)
         armed <= 1'b1;
       if (armed && gap_count != 4'd15)
@@ -84,11 +98,15 @@ module txlc_cancel (
 
   // Move the queue
   always_ff @(posedge clock) begin
+    if (pop) begin
+      queue_head <= queue_middle;
+      queue_middle <= queue_tail;
+    end
     if (push && remaining == 2'd0)
       queue_head <= estimate;
-    else if (pop)
-      queue_head <= queue_tail;
     if (push && remaining == 2'd1)
+      queue_middle <= estimate;
+    if (push && remaining == 2'd2)
       queue_tail <= estimate;
   end
 

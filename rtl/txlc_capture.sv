@@ -5,9 +5,13 @@ module txlc_capture (
   input  logic        reset,
   input  logic        test_mode,
   input  logic        start,
+  input  logic [3:0]  gap,
+  input  logic        take,
+  output logic        take_mark,
+  input  logic        estimate_mark,
   input  logic        carrier_valid,
-  input  logic [31:0] car1_sample,
-  input  logic [31:0] car2_sample,
+  input  logic [31:0] car1_aligned,
+  input  logic [31:0] car2_aligned,
   input  logic        residual_valid,
   input  logic [31:0] residual_sample,
   input  logic        read_request,
@@ -20,16 +24,32 @@ module txlc_capture (
   output logic        done
 );
 
+  logic         mark_pending;
+  logic         estimate_wait;
+  logic         residual_armed;
+  logic [4:0]   residual_count;
+  logic         residual_open;
+  logic         carrier_mark_held;
+  logic         carrier_mark_input;
+  logic         carrier_valid_input;
+  logic [31:0]  car1_sample;
+  logic [31:0]  car2_sample;
   logic         carrier_active;
   logic         residual_active;
   logic [9:0]   carrier_index;
   logic [9:0]   residual_index;
+  logic         carrier_first;
+  logic         residual_first;
   logic         carrier_store;
   logic         residual_store;
   logic         carrier_write;
   logic         residual_write;
+  logic         mark_pending_next;
+  logic         estimate_wait_next;
+  logic         residual_armed_next;
   logic         carrier_active_next;
   logic         residual_active_next;
+  logic         busy_next;
   logic [2:0]   carrier_clock;
   logic [2:0]   residual_clock;
   logic [2:0][31:0] car1_word;
@@ -45,30 +65,86 @@ module txlc_capture (
   logic [127:0] residual_read_data;
   logic [127:0] selected_word;
 
-  // Count 1,024 samples of each record from the start
-  assign carrier_store = carrier_active && carrier_valid;
-  assign residual_store = residual_active && residual_valid;
-  assign carrier_active_next = carrier_active && !(carrier_store && carrier_index == 10'd1023);
-  assign residual_active_next = residual_active && !(residual_store && residual_index == 10'd1023);
+  // Mark the first sample taken from the start on
+  assign take_mark = take && (start || mark_pending);
+  assign mark_pending_next = mark_pending && !take;
+
+  // Register the aligned pair beside the ring, with the mark of its take
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      carrier_mark_held <= 1'b0;
+      carrier_mark_input <= 1'b0;
+      carrier_valid_input <= 1'b0;
+    end else begin
+      carrier_mark_held <= take_mark;
+      carrier_mark_input <= carrier_mark_held && !start;
+      carrier_valid_input <= carrier_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    car1_sample <= car1_aligned;
+    car2_sample <= car2_aligned;
+  end
+
+  // Store 1,024 carrier pairs from the marked one. The start is left out of
+  // the store and next-state terms and clears the state registers instead,
+  // because it arrives late from the register decode. A store in the start
+  // cycle itself only writes the old record's slot and is overwritten.
+  assign carrier_first = carrier_valid_input && carrier_mark_input;
+  assign carrier_store = carrier_valid_input && (carrier_active || carrier_mark_input);
+  assign carrier_active_next = (carrier_active || carrier_first) && !(carrier_store && carrier_index == 10'd1023);
+
+  // Start the residual record at the first receive sample at least G cycles
+  // after the marked estimate. The residual leaves one cycle after its sample
+  // was in the input register, so the count must exceed G here.
+  assign estimate_wait_next = take_mark || (estimate_wait && !estimate_mark);
+  assign residual_first = residual_armed && residual_valid && residual_open;
+  assign residual_armed_next = (estimate_wait && estimate_mark) || (residual_armed && !residual_first);
+  assign residual_store = residual_valid && (residual_active || residual_first);
+  assign residual_active_next = (residual_active || residual_first) && !(residual_store && residual_index == 10'd1023);
+
+  always_ff @(posedge clock) begin
+    if (estimate_mark)
+      residual_count <= 5'd0;
+    else if (residual_count != 5'd31)
+      residual_count <= residual_count + 5'd1;
+  end
+
+  // Compare with G one cycle ahead, off the path to the record's state
+  always_ff @(posedge clock) begin
+    residual_open <= !estimate_mark && residual_count >= 5'(gap);
+  end
+
+  // Stay busy until both records are complete
+  assign busy = mark_pending || estimate_wait || residual_armed || carrier_active || residual_active;
+  assign busy_next = mark_pending_next || estimate_wait_next || residual_armed_next || carrier_active_next || residual_active_next;
 
   always_ff @(posedge clock) begin
     if (reset) begin
+      mark_pending <= 1'b0;
+      estimate_wait <= 1'b0;
+      residual_armed <= 1'b0;
       carrier_active <= 1'b0;
       residual_active <= 1'b0;
       done <= 1'b0;
     end else if (start) begin
-      carrier_active <= 1'b1;
-      residual_active <= 1'b1;
+      mark_pending <= !take;
+      estimate_wait <= take;
+      residual_armed <= 1'b0;
+      carrier_active <= 1'b0;
+      residual_active <= 1'b0;
       done <= 1'b0;
     end else begin
+      mark_pending <= mark_pending_next;
+      estimate_wait <= estimate_wait_next;
+      residual_armed <= residual_armed_next;
       carrier_active <= carrier_active_next;
       residual_active <= residual_active_next;
-      if (busy && !carrier_active_next && !residual_active_next)
+      if (busy && !busy_next)
         done <= 1'b1;
     end
   end
-
-  assign busy = carrier_active || residual_active;
 
   always_ff @(posedge clock) begin
     if (start)

@@ -9,7 +9,10 @@ module txlc_reduce #(
   input  logic [LANES-1:0][23:0] term_q,
   input  logic                   sum_first,
   input  logic                   sum_last,
+  input  logic                   sum_mark,
+  input  logic                   clear_mark,
   output logic                   estimate_valid,
+  output logic                   estimate_mark,
   output logic [31:0]            estimate
 );
 
@@ -25,6 +28,7 @@ module txlc_reduce #(
   logic signed [23:0]          accumulator_i;
   logic signed [23:0]          accumulator_q;
   logic                        accumulator_done;
+  logic                        accumulator_mark;
 
   // Add a lane sum to the accumulator and saturate to 24 bits
   function automatic logic signed [23:0] accumulate(input logic signed [23:0] previous,
@@ -80,6 +84,17 @@ module txlc_reduce #(
     end else begin
       accumulator_done <= sum_last;
       estimate_valid <= accumulator_done;
+    end
+  end
+
+  // Keep the capture mark beside the estimate
+  always_ff @(posedge clock) begin
+    if (clear_mark) begin
+      accumulator_mark <= 1'b0;
+      estimate_mark <= 1'b0;
+    end else begin
+      accumulator_mark <= sum_mark;
+      estimate_mark <= accumulator_mark;
     end
   end
 

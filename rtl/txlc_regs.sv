@@ -78,7 +78,10 @@ module txlc_regs #(
   assign coef_write = write_hold && address_hold == ADDRESS_COEF_WRITE;
   assign is_prune = address_hold[15:6] == ADDRESS_PRUNE[15:6] && 32'(address_hold[2:0]) < LANES;
 
-  // Perform the access once the core is out of reset
+  // Perform the access once the core is out of reset. Every access qualifies
+  // with the synchronized request in the cycle it is performed, so a waiting
+  // access is dropped when the request falls and is never resumed with the
+  // address or data of a later request.
   assign pending = request_sync && !ack_flag && !reset;
   assign capture_read_request = pending && capture_read && !capture_wait;
   assign coef_write_request = pending && coef_write;
@@ -117,8 +120,12 @@ module txlc_regs #(
       ack_flag <= 1'b1;
   end
 
+  // Track the read data until the acknowledge flag rises, so the hold keeps
+  // the value of the cycle that performs the access. Its enable leaves out the
+  // core reset and the access decode, which arrive late, and the port takes
+  // the hold only after the flag.
   always_ff @(posedge clock) begin
-    if (access_done)
+    if (request_sync && !ack_flag)
       read_hold <= read_value;
   end
 

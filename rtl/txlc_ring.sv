@@ -8,14 +8,14 @@ module txlc_ring (
   input  logic        take,
   input  logic [7:0]  delay,
   output logic        held_valid,
-  output logic [31:0] car1_held,
-  output logic [31:0] car2_held,
   output logic [31:0] car1_aligned,
   output logic [31:0] car2_aligned
 );
 
   logic [31:0] car1_input;
   logic [31:0] car2_input;
+  logic [31:0] car1_held;
+  logic [31:0] car2_held;
   logic [7:0]  write_pointer;
   logic        wrapped;
   logic [7:0]  read_address;

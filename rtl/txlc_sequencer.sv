@@ -5,6 +5,8 @@ module txlc_sequencer (
   input  logic       reset,
   input  logic       car1_valid,
   input  logic       car2_valid,
+  input  logic       take_mark,
+  input  logic       clear_mark,
   output logic       take,
   output logic       mismatch,
   output logic       early,
@@ -13,7 +15,8 @@ module txlc_sequencer (
   output logic       coef_read,
   output logic [2:0] coef_phase,
   output logic       sum_first,
-  output logic       sum_last
+  output logic       sum_last,
+  output logic       sum_mark
 );
 
   logic       car1_valid_input;
@@ -27,6 +30,9 @@ module txlc_sequencer (
   logic [1:0][2:0] coef_phase_delay;
   logic [7:0] first_delay;
   logic [7:0] last_delay;
+  logic [2:0] mark_delay;
+  logic       sweep_mark;
+  logic [7:0] mark_last_delay;
 
   // Register the strobes at the north pins
   always_ff @(posedge clock) begin
@@ -111,5 +117,31 @@ module txlc_sequencer (
 
   assign sum_first = first_delay[7];
   assign sum_last = last_delay[7];
+
+  // Carry the capture mark of a take with its sweep to phase 7 at the lane sum.
+  // A capture start clears the marks of earlier takes, so only the mark of the
+  // capture in progress reaches the estimate.
+  always_ff @(posedge clock) begin
+    if (clear_mark)
+      mark_delay <= {2'b00, take_mark};
+    else
+      mark_delay <= {mark_delay[1:0], take_mark};
+  end
+
+  always_ff @(posedge clock) begin
+    if (clear_mark)
+      sweep_mark <= 1'b0;
+    else if (take_delay[2])
+      sweep_mark <= mark_delay[2];
+  end
+
+  always_ff @(posedge clock) begin
+    if (clear_mark)
+      mark_last_delay <= '0;
+    else
+      mark_last_delay <= {mark_last_delay[6:0], sweep_active && sweep_phase == 3'd7 && sweep_mark};
+  end
+
+  assign sum_mark = mark_last_delay[7];
 
 endmodule
