@@ -8,6 +8,13 @@ budgets. Every finding below was shown with a failing case. The plan was
 fixed as the table says, and the test or run named in the last column
 covers the fix.
 
+DR12 to DR15 come from a second reading of the plan after the RTL freeze.
+Each was turned into a directed test and run on the RTL as it stood. The
+tests of DR12 and DR14 failed there and the RTL was changed at the cause.
+The split reset edge of DR13 does not show in zero-delay simulation, so the
+fix is covered by its timed reset paths and its changed release latency.
+The case of DR15 passed on the old RTL, and only the rule was added.
+
 .. list-table:: Findings
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -72,3 +79,23 @@ covers the fix.
      - minor
      - The block's limit stays 3%, the grid is designed for 2%, and the integration notes give the feed points and pitch.
      - sign-off drop analysis with feed points at the top's strap crossings
+   * - DR12
+     - The tightest band pair (``D`` = 0, ``G`` = 2) with ``CTRL.ENABLE`` set while the carriers run and the receive stream has not started. Two estimates fill the queue, the next four are dropped, and the first receive sample pairs at once with an estimate four samples old, for good.
+     - serious
+     - Nothing is queued until a receive sample has been seen since ``ENABLE`` was set. An overflow empties the queue, sets ``STATUS.OVERFLOW`` and starts the wait again, so a stream that stops and restarts pairs with its own estimates.
+     - bench run ``+test=late_rx``, which failed on the RTL before the fix
+   * - DR13
+     - ``core_rst_n`` falls while a coefficient write is loaded. The synchronizer's output falls at once and reaches the address flip-flops of the coefficient memory before a clock edge and its write enable after it, so the word lands at address 0.
+     - serious
+     - Two ordinary flip-flops follow each reset synchronizer, and every other flip-flop takes its synchronous reset from the second, so both reset edges are timed paths. The domain now leaves reset four cycles after the port rises, and the master holds ``reg_req`` low until the register domain's release.
+     - bench run ``+test=core_reset`` (release latency and a write stepped across twenty resets) and the sign-off setup and hold check of the paths from ``core_reset_pipe[1]`` and ``reg_reset_pipe[1]``. Zero-delay simulation cannot show the split edge itself.
+   * - DR14
+     - On the tightest band pair, a capture armed at cycle 27 stores carrier 4 and residual 0 first, one armed at cycle 30 carrier 4 and residual 1, so firmware fits some blocks one sample off.
+     - serious
+     - The carrier record holds the ring's output, the first captured sample is marked and the mark travels with its sweep, and the residual record starts with the first receive sample ``G`` or more cycles after the marked estimate, so residual *k* always belongs to carrier pair *k*.
+     - bench run ``+test=capture_align`` (starts at every cycle of two sample periods, ``D`` = 0 and 2, ``ENABLE`` low and high), which failed on the RTL before the fix
+   * - DR15
+     - A coefficient write waits for a pause in a stream at one sample per 8 cycles, ``reg_rst_n`` pulses, and the holds load the next request's address before the waiting write is performed.
+     - serious
+     - The rule is now written down: an access that still waits when the synchronized request falls is dropped. The RTL already did this, because every core action of an access is qualified by the synchronized request in the cycle it happens.
+     - bench run ``+test=reg_reset`` (cut waiting writes at one sample per 8 cycles and at 122.88 MS/s), which also passed on the RTL before the rule was written

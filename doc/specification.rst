@@ -39,7 +39,9 @@ the one that the RTL and every figure of this document use, chosen from the
 cell count of the first synthesis (see the run records).
 
 The RTL is frozen at commit 0cd36d0. A later RTL change needs a reason from
-a report, a review or a failing test.
+a report, a review or a failing test. Commit 014b5d8 changed it for DR12 to
+DR14 of the design review (reset pipelines, queue start and overflow,
+capture alignment).
 
 Number formats
 --------------
