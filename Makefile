@@ -28,9 +28,10 @@ RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.
 SYNTH_INPUTS := $(RTL) constraints/func.sdc
 FLOORPLAN_INPUTS := flow/floorplan_size.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pin_order.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/scan_stitch.tcl flow/place_repair.tcl
-CTS_INPUTS := flow/cts_prepare.tcl flow/cts_finish.tcl constraints/func.sdc
+CTS_INPUTS := flow/cts_prepare.tcl flow/cts_finish.tcl flow/timing_modes.tcl constraints/func.sdc constraints/shift.sdc
 GRT_INPUTS := flow/route_report.tcl
 ROUTE_INPUTS := flow/detail_route_prepare.tcl
+ECO_INPUTS := flow/eco.tcl flow/timing_modes.tcl constraints/func.sdc constraints/shift.sdc
 FINAL_INPUTS := flow/final_report.tcl
 
 # A stage runs again when the hash of its inputs differs from its stamp, or
@@ -51,7 +52,7 @@ define stage
 	@[ -f $(WORK)/$(1).stamp ]
 endef
 
-.PHONY: all synth floorplan gp place cts grt route final signoff views checks check-floorplan check-vt \
+.PHONY: all synth floorplan gp place cts grt route eco final signoff views checks check-floorplan check-vt \
 	check-overflow check-clock check-cells early ci ci-function ci-flow clean-flow FORCE
 
 all: final
@@ -63,6 +64,7 @@ place: $(WORK)/place.stamp
 cts: $(WORK)/cts.stamp
 grt: $(WORK)/grt.stamp
 route: $(WORK)/route.stamp
+eco: $(WORK)/eco.stamp
 final: $(WORK)/final.stamp
 
 # Regenerate the pin order from the bus orders
@@ -100,12 +102,22 @@ $(WORK)/grt.stamp: $(WORK)/cts.stamp FORCE
 		$(ORFS_LATE) clean_route && $(ORFS_LATE) do-grt && $(PYTHON) scripts/check_overflow.py $(LOGS)/5_1_grt.log)
 
 $(WORK)/route.stamp: $(WORK)/grt.stamp FORCE
-	$(call stage,route,$(RESULTS)/5_route.odb,--section "Detailed route and fill" $(ROUTE_INPUTS) $(WORK)/grt.stamp,\
+	$(call stage,route,$(RESULTS)/5_3_fillcell.odb,--section "Detailed route and fill" $(ROUTE_INPUTS) $(WORK)/grt.stamp,\
 		rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb && \
-		$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+		$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route.sdc)
 
-$(WORK)/final.stamp: $(WORK)/route.stamp FORCE
-	$(call stage,final,$(RESULTS)/6_final.gds,--section Final $(FINAL_INPUTS) $(WORK)/route.stamp,\
+# Repair what the routed parasitics still miss, and write the database that
+# the final stage reads. The stage copies the routed database when nothing
+# fails. ORFS's run target pipes its log through tee, so the result file is
+# the sign of success.
+$(WORK)/eco.stamp: $(WORK)/route.stamp FORCE
+	$(call stage,eco,$(RESULTS)/5_route.odb,--section "Routed repair" $(ECO_INPUTS) $(WORK)/route.stamp,\
+		rm -f $(RESULTS)/5_route.odb && \
+		$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+		[ -f $(RESULTS)/5_route.odb ])
+
+$(WORK)/final.stamp: $(WORK)/eco.stamp FORCE
+	$(call stage,final,$(RESULTS)/6_final.gds,--section Final $(FINAL_INPUTS) $(WORK)/eco.stamp,\
 		$(ORFS_LATE) clean_finish && $(ORFS_LATE) do-finish && $(ORFS_LATE) do-gds)
 
 # Project checks on the placed design

@@ -53,15 +53,19 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export TXLC_SDC = $(TXLC_ROOT)/constraints/func.sdc
-# Larger sink clusters and buffers every 60 um take one level out of the
-# tree: 295 ps of insertion and 37 ps of skew at SS before the SRAMs were
-# hung on, against 314 ps and 47 ps with the stock clustering. The tree's own
-# rule is left off, because repair_timing can stop with ODB-0445 on nets that
-# carry one; cts_finish.tcl gives the trunk its rule after repair.
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 80 -distance_between_buffers 60 -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL -apply_ndr none
+export TXLC_SHIFT_SDC = $(TXLC_ROOT)/constraints/shift.sdc
+# Sink clusters of 24 within 45 um keep each leaf buffer under the 60 ps
+# clock pin slew at TT. Clusters of 40 within 80 um reached 77.8 ps on a leaf
+# spread over 100 um in the capture zone. The tree's own rule is left off,
+# because repair_timing can stop with ODB-0445 on nets that carry one;
+# cts_finish.tcl gives the trunk its rule after repair.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 45 -distance_between_buffers 60 -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL -apply_ndr none
 # The SDC is read again and timing repaired in cts_finish.tcl, once the
 # port budgets follow the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
+# A margin of 20 ps took 6,100 hold buffers against 4,300 at 15 ps and put
+# the block over 57,200 placed cells. The routed repair stage covers what the
+# routed parasitics and a top still take from hold.
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 5
 export SKIP_REPORT_METRICS = 1
@@ -72,6 +76,13 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl
 # Detailed route and fill
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_prepare.tcl
 export DETAILED_ROUTE_END_ITERATION = 64
+
+# Routed repair
+# When a setup or hold check misses on the extracted parasitics, the routed
+# repair repairs setup and hold to these margins and routes the block again.
+# Hold is repaired to 5 ps, which a top takes from the block.
+export ECO_HOLD_MARGIN = 5
+export ECO_SETUP_MARGIN = 0
 
 # Final
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -1,5 +1,7 @@
 # Clock tree completion
 
+source [file join [file dirname [info script]] timing_modes.tcl]
+
 # Collect the buffered tree below a clock net, without entering clock gates
 proc clock_tree_nets {root} {
   set tree {}
@@ -63,7 +65,9 @@ set block [ord::get_db_block]
 # fed from the parent of the nearest leaf net, so that the macro is clocked at
 # the depth of the flip-flops around it. Hung on the leaf itself, the three
 # capture macros shared one leaf buffer across 80 um and were clocked about
-# 100 ps after their write data flip-flops.
+# 100 ps after their write data flip-flops. A buffer beside the leaf buffer,
+# or one level higher, drove the long wire to the pin at the top of the macro
+# and came 25 to 50 ps later still.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set index 0
 foreach entry $::sram_clock_pins {
@@ -104,20 +108,124 @@ foreach entry $::sram_clock_pins {
 # the mean clock arrival at the registers. Scan enable and test mode are left
 # free, so that hold repair also sees the shift paths.
 set ::clock_tree_built 1
-unset_case_analysis [get_ports {scan_en test_mode}]
-set ::env(TXLC_TEST_PORTS_FREE) 1
-source $::env(TXLC_SDC)
+time_functional_mode
+estimate_parasitics -placement
 
-# Time scan enable and test mode for hold only. In the functional mode both
-# are constant, and their setup belongs to the shift mode at 10 ns, which
-# sign-off times from its own SDC.
-set_false_path -setup -from [get_ports {scan_en test_mode}]
+# Buffer the scan outputs. The chains were stitched to these ports after
+# placement had buffered the others.
+set microns [$block getDbUnitsPerMicron]
+foreach port [get_ports {scan_out[*]}] {
+  set name [get_full_name $port]
+  set box [[$block findBTerm $name] getBBox]
+  regexp {\[(\d+)\]} $name -> bit
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $port \
+    -buffer_name scan_out_buffer_$bit -net_name scan_out_buffered_$bit \
+    -location [list [expr {[$box xMax] / double($microns) + 2.0}] [expr {[$box yMin] / double($microns)}]]
+}
 
-# Buffer the scan enable and test mode nets, which placement left alone
-# while they were held constant, then repair setup at SS and hold at FF
+# Mean arrival at a set of register clock pins, at SS
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / max(1, [llength $pins])}]
+}
+
+# Insert one delay buffer ahead of a clock pin
+proc delay_clock_pin {pin name} {
+  set block [ord::get_db_block]
+  set microns [$block getDbUnitsPerMicron]
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pin \
+    -buffer_name $name -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]]
+}
+
+# Register clock pins of core_clk, grouped by the clock gate above them
+set gate_nets {}
+foreach gate [get_cells -filter {ref_name =~ ICG*} *] {
+  set output [[sta::sta_to_db_pin [get_pins -of_objects $gate -filter {direction == output}]] getNet]
+  foreach net [clock_tree_nets $output] {
+    dict set gate_nets [$net getName] [get_full_name $gate]
+  }
+}
+set free_pins {}
+set gated_pins {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net ne "NULL" && [dict exists $gate_nets [$net getName]]} {
+    dict lappend gated_pins [dict get $gate_nets [$net getName]] $pin
+  } else {
+    lappend free_pins $pin
+  }
+}
+
+# Delay each clock gate to the free registers' mean arrival. The tree builder
+# drives the gates from a short macro tree of their own, so their registers
+# were the earliest sinks by 40 to 60 ps.
+set core_mean [mean_arrival $free_pins]
+set index 0
+foreach gate [dict keys $gated_pins] {
+  set pins [dict get $gated_pins $gate]
+  set clock_pin [get_pins -of_objects [get_cells $gate] -filter {lib_pin_name == CLK}]
+  set before [mean_arrival $pins]
+  set gated_mean $before
+  set added 0
+  while {$core_mean - $gated_mean > 10.0 && $added < 10} {
+    delay_clock_pin $clock_pin clock_gate_delay_$index
+    incr index
+    incr added
+    set gated_mean [mean_arrival $pins]
+  }
+  utl::info FLW 944 [format "Clock gate %s: %d registers at %.1f ps, %d delay buffers, now %.1f ps against %.1f ps." \
+    $gate [llength $pins] $before $added $gated_mean $core_mean]
+}
+
+# Delay reg_clk at its root to core_clk's mean arrival. In the shift mode both
+# clocks come in phase and are timed together, and reg_clk's own tree is about
+# 230 ps shorter, which failed hold on every reg_clk to core_clk path.
+set reg_pins [all_registers -clock reg_clk -edge_triggered -clock_pins]
+set before [mean_arrival $reg_pins]
+set reg_mean $before
+set added 0
+set reg_port [$block findBTerm reg_clk]
+set port_box [$reg_port getBBox]
+set step 20.0
+while {$core_mean - $reg_mean > 0.5 * $step && $added < 30} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [[$reg_port getNet] getName] \
+    -buffer_name reg_clk_delay -net_name reg_clk_delayed \
+    -location [list [expr {[$port_box xMax] / double($microns) + 3.0 + $added}] [expr {[$port_box yMin] / double($microns)}]]
+  incr added
+  set previous $reg_mean
+  set reg_mean [mean_arrival $reg_pins]
+  set step [expr {$reg_mean - $previous}]
+}
+utl::info FLW 945 [format "reg_clk: %d delay buffers at the root, mean arrival %.1f ps, now %.1f ps against core_clk's %.1f ps." \
+  $added $before $reg_mean $core_mean]
+
+# Read the SDC again, since the port budgets follow the new arrivals. Then
+# buffer the scan enable and test mode nets, which placement left alone
+# while they were held constant, and repair setup at SS and hold at FF.
+time_functional_mode
 estimate_parasitics -placement
 repair_design_helper
 detailed_placement
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+
+# Repair hold and removal in the shift mode
+time_shift_mode
+estimate_parasitics -placement
+utl::info FLW 946 "Shift mode before hold repair: worst hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps."
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+estimate_parasitics -placement
+set shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+utl::info FLW 947 "Shift mode after hold repair: worst hold [format %.1f $shift_hold] ps."
+
+# Return to the functional mode and repair what the shift pass changed
+time_functional_mode
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
@@ -154,6 +262,9 @@ report_clock_latency -scenes slow > $report
 report_clock_latency -scenes fast >> $report
 report_clock_skew -setup -scenes slow >> $report
 report_clock_skew -hold -scenes fast >> $report
+set channel [open $report a]
+puts $channel "Shift mode worst hold after its repair: [format %.1f $shift_hold] ps"
+close $channel
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
 report_tns -max >> $report
