@@ -145,8 +145,10 @@ check-cells: $(WORK)/final.stamp
 # Sign-off: the whole flow, the sign-off run and the project's own scripts.
 # Every check runs even when an earlier one fails, and any failure fails the
 # target.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := \
-	"signoff run signoff/txlc.toml" \
+	"signoff run signoff/txlc.toml $(SIGNOFF_ARGS)" \
 	"$(PYTHON) scripts/scan_shift.py $(RESULTS)/6_final.v" \
 	"sh tests/run_xcheck.sh" \
 	"$(PYTHON) scripts/check_vt_share.py $(RESULTS)/6_final.odb" \
