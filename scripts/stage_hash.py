@@ -50,7 +50,12 @@ def main():
     for path in arguments.files:
         if not os.path.isfile(path):
             sys.exit(f"stage_hash: input {path} does not exist")
-        digest.update(f"file {path}\n".encode())
+        # Name a file by its path from the project root, so that a checkout in
+        # another folder still matches the stamps in build/
+        name = os.path.relpath(os.path.abspath(path), os.getcwd())
+        if name.startswith(".."):
+            name = path
+        digest.update(f"file {name}\n".encode())
         with open(path, "rb") as handle:
             digest.update(handle.read())
 
