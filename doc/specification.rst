@@ -417,4 +417,8 @@ Clock tree
 block on a trunk in M6 and M7 with double width and spacing, tapping local
 trees. The SRAM clock pins hang on the register tree. The goals are under
 300 ps of insertion delay and 30 ps of skew at SS. ``reg_clk`` has a small
-local tree in the control zone.
+local tree in the control zone, delayed at its root to the mean arrival of
+``core_clk``. The shift mode times both clocks in phase, and without the
+delay the ``reg_clk`` to ``core_clk`` paths missed hold by about 160 ps.
+The clock gates' branches are delayed to the mean arrival of the free
+registers in the same way.

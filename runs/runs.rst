@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run is at LANES = 4 on 8 threads, timed at SS (0.63 V, 100 C) with
+Every run is at LANES = 4 on 8 threads (E1 on 7), timed at SS (0.63 V, 100 C) with
 5% derates, 10% on the fakeram macros and the specification's
 uncertainties. Timing before the clock tree uses ideal clocks and
 placement parasitics. The fakeram macros have only typical views, so all
@@ -90,8 +90,39 @@ timing figures are estimates.
      - 0 router, 0 judged
      - 6,970
      - 55,528
+   * - B4
+     - 0cd36d0 RTL, flow 30b3a3c
+     - clock tree, global route (from R2's placement)
+     - +7.6 (global route)
+     - 0
+     - +9.4 ps at FF, shift +9.4 ps
+     - 0
+     - not run
+     - not read
+     - 55,736
+   * - E1
+     - R2's routed database, flow 30b3a3c
+     - routed repair and a second detailed route
+     - +35.6
+     - 0
+     - +10.3 ps at FF (func), -22.5 ps (shift)
+     - not read
+     - 0 router
+     - not read
+     - 55,560 (R2 and 32 buffers)
+   * - R3
+     - 014b5d8 RTL, flow e5eceeb
+     - make signoff from a clean checkout: GDS and a whole sign-off run
+     - +23.5
+     - 0
+     - +8.3 ps at FF (func and shift)
+     - 0
+     - 0 router, 0 judged
+     - 7,116
+     - 56,764
 
 Runs marked "working tree" used RTL and scripts between two commits, while
 the RTL and flow were still being written; P3 is the first run of committed
-files. Records: ``final_r2.rst`` (R2), ``clock_route.rst`` (R1), ``synthesis.rst`` (S1, S2, recipe and lane count) and
+files. Records: ``final_r3.rst`` (R3), ``clock_fixes.rst`` (B1 to B4 and E1),
+``final_r2.rst`` (R2), ``clock_route.rst`` (R1), ``synthesis.rst`` (S1, S2, recipe and lane count) and
 ``placement.rst`` (P1 to P3). Cell counts and areas leave out the macros, taps and fill.

@@ -8,45 +8,55 @@ on four multiplier lanes (32 kernel terms), which it subtracts from the
 aligned receive stream. The block is hardened flat on ASAP7 at 1.0625 GHz
 with five SRAM macros, and the chip carries eight copies of it.
 
-![Routed TXLC, run R2](runs/routed.png)
+![Routed TXLC, run R3](runs/routed.png)
 
 ## Targets and results
 
-The design is **not signed off**. The first whole sign-off run (R2) gives
-SIGNOFF FAIL with 25 checks passed and slack, clocks, electrical and record
-failed, and signoff/pending lists every open item with its figure. Each
-figure below names the run that gave it (runs/runs.rst). The fakeram macros
-have only typical timing views, so every timing, power and drop figure is
-an estimate.
+The design is **not signed off yet**. Run R3, `make signoff` from a clean
+checkout, passed every item of every sign-off check in both modes; the
+verdict was SIGNOFF FAIL only because six rows of signoff/pending that no
+longer had anything under them were still listed, and they have been
+removed since (runs/final_r3.rst). A second whole run with the current
+pending list is the next step. Each figure below names the run that gave
+it (runs/runs.rst). The fakeram macros have only typical timing views, so
+every timing, power and drop figure is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func | WNS >= 0 | +37.2 ps | R2, sign-off |
-| Hold at FF, func | WNS >= 0 | -1.3 ps (1 endpoint) | R2, sign-off |
-| Hold, shift | WNS >= 0 | -163 ps (SS), -124 ps (FF) | R2, sign-off |
-| Global route overflow | none | 0 | R2 |
-| Router and DRC markers | none | 0 and 0 | R2, sign-off |
-| Static IR drop | <= 3% per rail | 1.35% VDD, 1.20% VSS | R2, sign-off |
-| Clock insertion at SS | < 300 ps | 288.6 ps | R2, scripts/check_clock.tcl |
-| Clock skew at SS | < 30 ps | 61.3 ps | R2, scripts/check_clock.tcl |
+| Setup at SS, func | WNS >= 0 | +23.5 ps | R3, sign-off |
+| Hold at FF, func and shift | WNS >= 0 | +8.3 ps | R3, sign-off |
+| Setup, shift at 10 ns | WNS >= 0 | +4,680 ps | R3, sign-off |
+| Global route overflow | none | 0 (12.76% used) | R3 |
+| Router and DRC markers | none | 0 and 0 | R3, sign-off |
+| Static IR drop | <= 3% per rail | 0.92% VDD, 1.16% VSS | R3, sign-off |
+| Clock pin slew at TT | <= 60 ps | 57.3 ps | R3, sign-off |
+| Clock insertion at SS | < 300 ps | 264.5 ps | R3, scripts/check_clock.tcl |
+| Clock skew at SS | < 30 ps | 54.4 ps (missed) | R3, scripts/check_clock.tcl |
 | Throughput | <= 8 cycles per residual | 8.000 | bench `+test=workload` |
 | Receive in to residual out | <= 4 cycles | 2 | bench `+test=latency` |
 | Carrier in to estimate, D = 0 | <= 24 cycles | 22 | bench `+test=latency` |
-| Placed cells | about 52,000 | 50,668 placed, 55,528 routed | P3, R2 |
+| Placed cells | about 52,000 | 52,093 placed, 56,764 routed | R3 |
 | Starting utilization | 46% | 45.8% | P3 |
-| Aspect ratio | 4:1 | 4.000 (338.0 x 84.5 um core) | P3 |
-| SLVT share | <= 35% of cells | 16.5% | R2, scripts/check_vt_share.py |
+| Aspect ratio | 4:1 | 4.000 (340.2 x 85.1 um core) | R3 |
+| SLVT share | <= 35% of cells | 19.3% | R3, scripts/check_vt_share.py |
 
 ## Status
 
-The RTL at LANES = 4 is frozen at commit 0cd36d0. After the freeze an RTL
-change needs a reason from a report, a review or a failing test. The bench
+The RTL at LANES = 4 was frozen at commit 0cd36d0. After the freeze an RTL
+change needs a reason from a report, a review or a failing test. Commit
+014b5d8 changed it for findings DR12 to DR14 of the design review: a reset
+pipeline of two flip-flops behind each reset synchronizer, an estimate
+queue that waits for the receive stream and restarts on overflow, and
+capture records aligned sample by sample. The bench has twelve runs and
 passes on RTL and on both netlists, with mutants (30 of 30, 20 of 20) and
-coverage (100% of lines, 99.3% of branches), and equivalence, crossings,
-LVS, routing and the drop pass. Open are the hold misses in shift and one
-at FF, the clock skew and the clock pin slew, the scan output buffers, the
-designed clock trunk and the lane zones. `make signoff` has not yet been
-run as one command from a clean checkout.
+coverage (100% of lines, 99.4% of branches).
+
+Open, each listed in signoff/pending with its figure: the clock skew goal
+(54.4 ps against 30 ps, own check), the designed clock trunk, the lane
+zones, and the locked cell limit that is looser than the planned size. A
+second draw of mutants (`--seed 2`) leaves one survivor, the capture's
+carrier 1 memory with its chip enable held high, which no test tells apart
+and which has no test yet.
 
 ## Using the repository
 
@@ -59,9 +69,9 @@ as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model test, four-state check, bench with mutants and coverage, flow through global placement, early sign-off, floorplan and Vt checks |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages, each rerun when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stages, each rerun when the content of its inputs changes; `eco` repairs what the routed parasitics still miss |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) |
-| `make signoff` | the whole flow, `signoff run signoff/txlc.toml` and the project's own checks |
+| `make signoff` | the whole flow, `signoff run signoff/txlc.toml` and the project's own checks (`SIGNOFF_ARGS=--record` records the figures) |
 
 Documents are in doc/: the specification, the interface, the design review
 and the integration notes. Run records are in runs/.
