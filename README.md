@@ -53,7 +53,8 @@ coverage (100% of lines, 99.4% of branches).
 
 Open, each listed in signoff/pending with its figure: the clock skew goal
 (54.4 ps against 30 ps, own check), the designed clock trunk, the lane
-zones, and the locked cell limit that is looser than the planned size. A
+zones, a scan chain that ends on the first stage of the core reset
+pipeline, and the locked cell limit that is looser than the planned size. A
 second draw of mutants (`--seed 2`) leaves one survivor, the capture's
 carrier 1 memory with its chip enable held high, which no test tells apart
 and which has no test yet.
