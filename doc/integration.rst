@@ -63,7 +63,15 @@ Clocks
 
 ``core_clk`` (941.176 ps) and ``reg_clk`` (5 ns) are asynchronous in
 functional mode. In scan shift both run at 10 ns in phase from the tester.
-Both enter at the middle of the west edge.
+Both enter at the middle of the west edge. The ``reg_clk`` tree is delayed
+to the mean arrival of ``core_clk`` (about 270 ps and 230 ps at SS in run
+R3), so balance the tester's two clocks at the pins.
+
+Both clocks must run while a reset is asserted, because each domain takes
+its reset values at the third edge of its clock after the reset port
+falls, and leaves reset four cycles after the port rises. The register
+master must hold ``reg_req`` low from the fall of ``reg_rst_n`` until
+that release.
 
 Test
 ----
@@ -73,12 +81,11 @@ scan flip-flop has only an inverted output, so a chain inverts at every
 stage, and its output is inverted when the number of stages is odd. Chain
 0 begins with the ``reg_clk`` flip-flops and a lockup latch.
 
-.. table:: Scan chains of the final netlist (run R2, scripts/scan_shift.py)
+.. table:: Scan chains of the final netlist (run R3, scripts/scan_shift.py)
 
-   =======  ===========  ===============
-   Chain    Flip-flops   Output
-   =======  ===========  ===============
-   0        592          not inverted
-   1, 2     592          not inverted
-   3 to 7   591          inverted
-   =======  ===========  ===============
+   =======  =================================  ===============
+   Chain    Flip-flops                         Output
+   =======  =================================  ===============
+   0        604 (79 on ``reg_clk``, a latch)   not inverted
+   1 to 7   603                                inverted
+   =======  =================================  ===============
