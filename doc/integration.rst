@@ -64,7 +64,7 @@ Clocks
 ``core_clk`` (941.176 ps) and ``reg_clk`` (5 ns) are asynchronous in
 functional mode. In scan shift both run at 10 ns in phase from the tester.
 Both enter at the middle of the west edge. The ``reg_clk`` tree is delayed
-to the mean arrival of ``core_clk`` (about 270 ps and 230 ps at SS in run
+near the mean arrival of ``core_clk`` (267 ps against 230 ps at SS in run
 R3), so balance the tester's two clocks at the pins.
 
 Both clocks must run while a reset is asserted, because each domain takes
