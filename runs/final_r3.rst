@@ -115,6 +115,16 @@ other register path. The drop map of VDD is ``r3_ir_vdd.png``, drawn by
 routed picture is ``routed.png``, drawn by ``scripts/draw_layout.py`` from
 the GDS.
 
+A second whole run on the same database, from the repository with the
+six rows removed (``signoff run signoff/txlc.toml --out
+build/signoff-r3``, 7 cores, 23 minutes), compared the locked files and
+the figures of ``runs/signoff.csv`` as well:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS txlc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Own scripts
 -----------
 

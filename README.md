@@ -12,14 +12,14 @@ with five SRAM macros, and the chip carries eight copies of it.
 
 ## Targets and results
 
-The design is **not signed off yet**. Run R3, `make signoff` from a clean
-checkout, passed every item of every sign-off check in both modes; the
-verdict was SIGNOFF FAIL only because six rows of signoff/pending that no
-longer had anything under them were still listed, and they have been
-removed since (runs/final_r3.rst). A second whole run with the current
-pending list is the next step. Each figure below names the run that gave
-it (runs/runs.rst). The fakeram macros have only typical timing views, so
-every timing, power and drop figure is an estimate.
+The design is **signed off**: `signoff run signoff/txlc.toml` on the
+database of run R3 gives SIGNOFF PASS, 29 checks passed in both modes at
+SS, TT and FF (runs/final_r3.rst). The database was built by `make signoff`
+from a clean checkout. The project's own clock skew goal is still missed,
+and it and the other open items are listed in signoff/pending. Each
+figure below names the run that gave it (runs/runs.rst). The fakeram
+macros have only typical timing views, so every timing, power and drop
+figure is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,8 +35,8 @@ every timing, power and drop figure is an estimate.
 | Throughput | <= 8 cycles per residual | 8.000 | bench `+test=workload` |
 | Receive in to residual out | <= 4 cycles | 2 | bench `+test=latency` |
 | Carrier in to estimate, D = 0 | <= 24 cycles | 22 | bench `+test=latency` |
-| Placed cells | about 52,000 | 52,093 placed, 56,764 routed | R3 |
-| Starting utilization | 46% | 45.8% | P3 |
+| Placed cells | about 52,000 | 56,764 after routing (53,323 synthesized) | R3 |
+| Starting utilization | 46% | 45.7% | R3 |
 | Aspect ratio | 4:1 | 4.000 (340.2 x 85.1 um core) | R3 |
 | SLVT share | <= 35% of cells | 19.3% | R3, scripts/check_vt_share.py |
 
