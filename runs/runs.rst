@@ -112,7 +112,7 @@ timing figures are estimates.
      - 55,560 (R2 and 32 buffers)
    * - R3
      - 014b5d8 RTL, flow e5eceeb
-     - make signoff from a clean checkout: GDS and a whole sign-off run
+     - make signoff from a clean checkout: GDS and a whole sign-off run, SIGNOFF PASS
      - +23.5
      - 0
      - +8.3 ps at FF (func and shift)
