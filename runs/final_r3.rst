@@ -156,6 +156,25 @@ flip-flops on different leaves, and no flow step trims single leaves yet.
 The ``reg_clk`` tree now sits on ``core_clk``'s mean arrival, which is
 what cleared the shift holds of R2.
 
+Run R4: the same from another folder
+------------------------------------
+
+R4 ran ``make signoff`` again from a clean checkout in another folder, at
+commit 49d9ec8, whose stage stamps name their inputs from the project
+root. Synthesis was reused and every later stage ran again on 8 threads
+(floorplan 1.9, placement 9.0, clock tree 6.6, global route 7.7, detailed
+route 28.7, routed repair 2.5, final 6.8 minutes, then 23.6 minutes of
+sign-off and own scripts). The flow repeated R3 exactly: the same routed
+slacks before repair, the same sign-off figures, and the record check
+passed against ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS txlc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: 1 of 28 failed
+
+The one failure of ``make signoff`` is the own clock skew check, as in R3.
+
 Not done in this run
 --------------------
 

@@ -120,9 +120,19 @@ timing figures are estimates.
      - 0 router, 0 judged
      - 7,116
      - 56,764
+   * - R4
+     - 014b5d8 RTL, flow 49d9ec8
+     - R3 again from a clean checkout in another folder, SIGNOFF PASS
+     - +23.5
+     - 0
+     - +8.3 ps at FF (func and shift)
+     - 0
+     - 0 router, 0 judged
+     - 7,116
+     - 56,764
 
 Runs marked "working tree" used RTL and scripts between two commits, while
 the RTL and flow were still being written; P3 is the first run of committed
-files. Records: ``final_r3.rst`` (R3), ``clock_fixes.rst`` (B1 to B4 and E1),
+files. Records: ``final_r3.rst`` (R3 and R4), ``clock_fixes.rst`` (B1 to B4 and E1),
 ``final_r2.rst`` (R2), ``clock_route.rst`` (R1), ``synthesis.rst`` (S1, S2, recipe and lane count) and
 ``placement.rst`` (P1 to P3). Cell counts and areas leave out the macros, taps and fill.

@@ -15,7 +15,8 @@ with five SRAM macros, and the chip carries eight copies of it.
 The design is **signed off**: `signoff run signoff/txlc.toml` on the
 database of run R3 gives SIGNOFF PASS, 29 checks passed in both modes at
 SS, TT and FF (runs/final_r3.rst). The database was built by `make signoff`
-from a clean checkout. The project's own clock skew goal is still missed,
+from a clean checkout, and run R4 repeated it exactly from another clean
+checkout, with SIGNOFF PASS in the same command. The project's own clock skew goal is still missed,
 and it and the other open items are listed in signoff/pending. Each
 figure below names the run that gave it (runs/runs.rst). The fakeram
 macros have only typical timing views, so every timing, power and drop
