@@ -31,7 +31,7 @@ PLACE_INPUTS := flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_INPUTS := flow/cts_prepare.tcl flow/clock_trunk.tcl flow/cts_finish.tcl flow/timing_modes.tcl constraints/func.sdc constraints/shift.sdc
 GRT_INPUTS := flow/route_report.tcl
 ROUTE_INPUTS := flow/detail_route_prepare.tcl
-ECO_INPUTS := flow/eco.tcl flow/timing_modes.tcl constraints/func.sdc constraints/shift.sdc
+ECO_INPUTS := flow/eco.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/timing_modes.tcl scripts/compare_wires.tcl constraints/func.sdc constraints/shift.sdc
 FINAL_INPUTS := flow/final_report.tcl
 
 # A stage runs again when the hash of its inputs differs from its stamp, or
@@ -106,15 +106,18 @@ $(WORK)/route.stamp: $(WORK)/grt.stamp FORCE
 		rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb && \
 		$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route.sdc)
 
-# Repair what the routed parasitics still miss, and write the database that
-# the final stage reads. The stage copies the routed database when nothing
-# fails. ORFS's run target pipes its log through tee, so the result file is
-# the sign of success.
+# Balance the clocks and repair what the routed parasitics still miss, and
+# write the database that the final stage reads. ORFS's run target pipes its
+# log through tee, so the result file is the sign of success. Every wire
+# outside the nets that the stage rerouted must come out as it was routed.
 $(WORK)/eco.stamp: $(WORK)/route.stamp FORCE
 	$(call stage,eco,$(RESULTS)/5_route.odb,--section "Routed repair" $(ECO_INPUTS) $(WORK)/route.stamp,\
-		rm -f $(RESULTS)/5_route.odb && \
+		rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_nets.txt && \
 		$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-		[ -f $(RESULTS)/5_route.odb ])
+		[ -f $(RESULTS)/5_route.odb ] && \
+		WIRES_BEFORE=$(RESULTS)/5_3_fillcell.odb WIRES_AFTER=$(RESULTS)/5_route.odb WIRES_EXPECTED=$(RESULTS)/5_4_eco_nets.txt \
+		openroad -no_init -no_splash -exit -threads $(THREADS) scripts/compare_wires.tcl > $(LOGS)/5_5_compare_wires.log; \
+		status=$$?; tail -4 $(LOGS)/5_5_compare_wires.log; [ $$status -eq 0 ])
 
 $(WORK)/final.stamp: $(WORK)/eco.stamp FORCE
 	$(call stage,final,$(RESULTS)/6_final.gds,--section Final $(FINAL_INPUTS) $(WORK)/eco.stamp,\

@@ -83,6 +83,10 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # Hold is repaired to 5 ps, which a top takes from the block.
 export ECO_HOLD_MARGIN = 5
 export ECO_SETUP_MARGIN = 0
+# The stage first balances each clock's flip-flops on the extracted
+# parasitics by threshold swaps of clock cells, to 5 ps inside the clock
+# check's 30 ps where the swaps reach.
+export ECO_CLOCK_SKEW_GOAL = 25
 
 # Final
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -43,23 +43,37 @@ proc check_modes {title} {
 
 file delete $report
 read_routed_parasitics 5_4_eco_before
+
+# Balance both clocks on the extracted parasitics, without derates as the
+# clock check measures them. The swaps keep every wire, so the parasitics
+# stand.
+source [file join [file dirname [info script]] clock_balance.tcl]
+set balance_report $::env(REPORTS_DIR)/5_4_clock_balance.rpt
+file delete $balance_report
+unset_timing_derate
+foreach clock {core_clk reg_clk} {
+  balance_clock $clock $::env(ECO_CLOCK_SKEW_GOAL) $balance_report
+}
 set failing [check_modes "Routed"]
 
-# Pass the database on unchanged when nothing misses
+# Pass the database on when nothing misses
+set nets_file $::env(RESULTS_DIR)/5_4_eco_nets.txt
 if {!$failing} {
   utl::report "No setup or hold miss on the routed database, nothing to repair."
-  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+  close [open $nets_file w]
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
 }
 
-# Note each cell's master, so that new and resized cells are found afterwards
-set old_cells {}
-foreach inst [$block getInsts] {
-  dict set old_cells [$inst getName] [[$inst getMaster] getName]
-}
+# Note the cells and guides, and open the incremental global route ahead of
+# the first change, so that the router sees every moved pin
+source [file join [file dirname [info script]] eco_route.tcl]
+set cells [eco_note_cells]
+set guides [eco_note_guides]
+global_route -start_incremental
+remove_fillers
 
 # Repair with the routed parasitics, hold in the shift mode first
-remove_fillers
 time_shift_mode
 repair_timing -hold -hold_margin $hold_margin -verbose
 time_functional_mode
@@ -67,56 +81,23 @@ time_functional_mode
 # extracted parasitics
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_buffer_removal -verbose
 
-# Find the new and resized cells
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $old_cells $name] || [dict get $old_cells $name] ne [[$inst getMaster] getName]} {
-    dict set changed $name 1
-  }
-}
-utl::report "Repair changed [dict size $changed] cells."
-
-# Legalize only the changed cells. Every other cell is locked meanwhile and
-# set back to its status afterwards.
-set statuses {}
-foreach inst [$block getInsts] {
-  if {![dict exists $changed [$inst getName]]} {
-    dict set statuses [$inst getName] [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $statuses $name]} {
-    $inst setPlacementStatus [dict get $statuses $name]
-  }
-}
-check_placement -verbose
-
-# Route the block again. Detailed routing of the changed nets alone, after
-# global_route -start_incremental and -end_incremental, stopped with
-# checkConnectivity breaks on about 1,250 untouched nets whose routed wires
-# leave their guides, so every signal wire is taken off and the block is
-# routed from its global route on.
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+# Legalize and reroute the changed cells alone
+set changed [eco_changed_cells $cells]
+utl::report "Repair changed [llength $changed] cells."
+eco_legalize $changed
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 foreach {variable option} {OR_SEED -or_seed OR_K -or_k DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
   if {[info exists ::env($variable)] && $::env($variable) ne ""} {
     lappend arguments $option $::env($variable)
   }
 }
-detailed_route {*}$arguments
+set rerouted [eco_reroute [eco_changed_cells $cells] $guides $arguments]
 if {![design_is_routed]} {
   error "Nets were left unrouted by the routed repair."
 }
+set channel [open $nets_file w]
+puts $channel [join $rerouted \n]
+close $channel
 
 # Fill the rows again and check the result
 filler_placement $::env(FILL_CELLS)
