@@ -31,7 +31,7 @@ PLACE_INPUTS := flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_INPUTS := flow/cts_prepare.tcl flow/clock_trunk.tcl flow/cts_finish.tcl flow/timing_modes.tcl constraints/func.sdc constraints/shift.sdc
 GRT_INPUTS := flow/route_report.tcl
 ROUTE_INPUTS := flow/detail_route_prepare.tcl
-ECO_INPUTS := flow/eco.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/timing_modes.tcl scripts/compare_wires.tcl constraints/func.sdc constraints/shift.sdc
+ECO_INPUTS := flow/eco.tcl flow/extract.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/timing_modes.tcl scripts/compare_wires.tcl constraints/func.sdc constraints/shift.sdc
 FINAL_INPUTS := flow/final_report.tcl
 
 # A stage runs again when the hash of its inputs differs from its stamp, or

@@ -10,12 +10,17 @@ set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set ::clock_tree_built 1
 
-# Extract the routed parasitics and read them at both corners
-define_process_corner -ext_model_index 0 X
-proc read_routed_parasitics {name} {
+# Extract a routed database and read its parasitics at both corners. The
+# extraction runs in a session of its own, because OpenRCX orders every wire
+# again and leaves zero-length segments that the detailed router cannot read
+# back (Error2: bp.y() >= ep.y()), which broke about 1,250 untouched nets
+# (checkConnectivity) when the repair was routed in the same session.
+set ::eco_directory [file dirname [file normalize [info script]]]
+proc read_routed_parasitics {database name} {
   set spef $::env(RESULTS_DIR)/$name.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set ::env(EXTRACT_ODB) $database
+  set ::env(EXTRACT_SPEF) $spef
+  exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(NUM_CORES) $::eco_directory/extract.tcl >@ stdout 2>@ stderr
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }
@@ -42,7 +47,7 @@ proc check_modes {title} {
 }
 
 file delete $report
-read_routed_parasitics 5_4_eco_before
+read_routed_parasitics $::env(RESULTS_DIR)/5_3_fillcell.odb 5_4_eco_before
 
 # Balance both clocks on the extracted parasitics, without derates as the
 # clock check measures them. The swaps keep every wire, so the parasitics
@@ -99,10 +104,10 @@ set channel [open $nets_file w]
 puts $channel [join $rerouted \n]
 close $channel
 
-# Fill the rows again and check the result
+# Fill the rows again, write the database and check its timing
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-read_routed_parasitics 5_4_eco_after
-check_modes "Repaired"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+read_routed_parasitics $::env(RESULTS_DIR)/5_route.odb 5_4_eco_after
+check_modes "Repaired"
