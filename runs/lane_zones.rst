@@ -447,3 +447,309 @@ inside it:
 
 The blockage does not reach the cause, which is the pull of the capture
 records of carrier 1 on the history input, so it was not kept.
+
+History input beside the ring (T13 to T15, T17 to T19)
+-------------------------------------------------------
+
+The history input squares carrier 1, rounds it and conjugates carrier 2
+on its way into entry 0 of the history. It reads the ring macro, whose
+read pins lie on the macro's west edge at x = 115.45 um between
+y = 45.2 and 63.4 um. In run R10 its 3,623 cells lie at x = 186 to
+259 um (5th to 95th percentile), with the centroid 115 um east of those
+pins, and
+the path from the ring to ``u_history.car1_difference[13]`` keeps
++85.5 ps on R10's routed parasitics (R3 had +51.3 ps).
+
+The pull east comes from synthesis. The history's registers of carrier 1
+(``car1_i`` and ``car1_q``) take the same data as the capture's sample
+registers, so they were merged into ``u_capture.car1_sample``. Each of
+those 32 registers starts the one-stage partial products of the
+square's imaginary part and also drives the three capture words at x = 269 um and the carrier 1
+capture macro. The placer puts them at x = 215 to 252 um, and the rest
+of the history input follows them into the band.
+
+T13 to T15 ran floorplan and placement from R10's synthesis with
+``runs/trials/history_place.tcl`` as ``PRE_GLOBAL_PLACE_TCL``. That hook runs in the global placement step
+just before buffer removal and ``global_placement``, and its database is
+the one that CI checks after global placement. The other hooks around
+placement are taken by the macro and pin script and by the scan stitch.
+The script finds the history input by name: every ``u_history``
+register except the 64 entries and the fill count, the merged
+``u_capture.car1_sample`` registers, and the logic that feeds only
+these. That gives 242 registers and 3,342 logic cells
+(475.8 um\ :sup:`2`). It fences them in an exclusive region against the ring's
+keep-out, x = 88.13 to 114.37 um and y = 44.01 to 87.21 um, sized for a
+cell density of 0.42. Every run used 4 threads. A rerun of R10's
+placement on 4 threads repeated R10 exactly, with the same placed worst
+slack and unit positions, and a rerun of R10's global route from its
+clock tree database repeated R10's wire length and slack. To repeat a
+trial, you set ``PRE_GLOBAL_PLACE_TCL`` to the script and run the
+floorplan and placement stages.
+
+T13: the region alone
+~~~~~~~~~~~~~~~~~~~~~
+
+Global placement diverged:
+
+.. code-block:: text
+
+   [INFO GPL-0015] Region area:                  1133.741 um^2
+   [INFO GPL-0017] Fixed instances area:         7258.624 um^2
+   [INFO GPL-0019] Utilization:                    -8.149 %
+   [WARNING GPL-0302] Target density 0.6000 is too low for the available free area.
+   Automatically adjusting to uniform density -0.0800.
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, ...
+
+The region's own placer counts the five macro keep-outs of the whole core
+(7,258.6 um\ :sup:`2`) against its 1,133.7 um\ :sup:`2`, so its free area
+and target density come out negative. The same limit of this OpenROAD
+release stopped the earlier lane zone trials with GPL-0302 and GPL-0305.
+
+T14: keep-outs opened to global placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The script also sets each keep-out blockage to a maximum density of
+100%. Global placement then looks through the keep-outs, and detailed
+placement still treats them as hard blockages. Placement completed:
+
+.. code-block:: text
+
+   [INFO GPL-0017] Fixed instances area:            0.073 um^2
+   [INFO GPL-0019] Utilization:                    44.026 %
+   [INFO DPL-0313] Found 0 cells in wrong regions.
+   Placed worst setup slack 20.5 ps, TNS 0.0 ps
+
+All 3,584 fenced cells lie inside the region, no other cell lies in it,
+and ``scripts/check_floorplan.py`` passes on the placed database,
+including the keep-outs and cells within 1 um of a macro. Legalization
+moved cells by 0.2 um on average and 22.5 um at most (R10: 0.2 and
+15.3 um). ``check_floorplan.py --global-placement`` passes on the
+database after global placement too.
+
+T14 was then taken on through the clock tree and global route. The
+first such run read a modified clock trunk script from the working tree,
+with a root buffer and a split memory branch, and gave -1.9 ps at global
+route on a path inside the history input. It was repeated with the
+committed clock scripts, and the table below gives that repeat.
+
+T15: capture branches buffered
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In T14 the paths from the merged registers through the partial products
+of the square lost about 50 ps at placement (+73.7 against +125.3 ps in
+R10), because their first net also carries the capture branch to x = 269
+um. T15 was made after the first global route of T14, whose -1.9 ps on
+such a path rested on the modified clock script. T15 moved the capture
+loads of 29 such nets onto a buffer of their own, marked dont_touch so
+that buffer removal would keep it, and raised the region's cell density
+to 0.5, since T14's region placer held its cells at 44.0% against the
+0.6 target. Global placement stopped in its first timing-driven repair:
+
+.. code-block:: text
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'history_capture_buffer_4/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net u_capture.car1_sample\[15\]
+
+The repair does not step round a dont_touch load, so the buffers and the
+denser region were left out, and the script is T14's.
+
+T14 against R10
+~~~~~~~~~~~~~~~
+
+Positions are die x coordinates in micrometres, as ``scripts/lane_zones.tcl``
+groups the units. Slacks are at SS with the specification's uncertainty
+and derates. At placement they use ideal clocks and placement parasitics,
+timed as in *How the figures were taken*. At global route they are the
+flow's own, with the clock tree built. They rest on the ring macro's
+typical view and are estimates.
+
+.. list-table:: History input before and after, R10 and T14
+   :header-rows: 1
+
+   * - Figure
+     - R10
+     - T14
+   * - History input, 5th to 95th percentile
+     - 186.1 to 258.9
+     - 90.1 to 112.6
+   * - History input centroid
+     - 230.2
+     - 101.3
+   * - Merged ``car1_sample`` registers
+     - 215.4 to 252.2
+     - 104.5 to 113.6
+   * - Ring to ``car1_difference[13]``, placement
+     - +74.5 ps
+     - +133.8 ps
+   * - Ring to ``car1_difference[13]``, global route
+     - +34.6 ps
+     - +118.9 ps
+   * - Ring to any history input register, global route
+     - +18.6 ps (``car1_sum[16]``)
+     - +71.6 ps (``conjugate_q[5]``)
+   * - Inside the history input, placement
+     - +125.3 ps (``imag_low[14]``)
+     - +73.7 ps (``imag_high[20]``)
+   * - Inside the history input, global route
+     - +77.7 ps (``real_high[23]``)
+     - +21.0 ps (``imag_low[15]``)
+   * - Worst setup, placement
+     - +13.8 ps
+     - +20.5 ps
+   * - Worst setup, clock tree
+     - +61.4 ps
+     - +7.9 ps (``u_capture.done``)
+   * - Worst setup, global route
+     - +9.1 ps
+     - +12.2 ps (``u_crossbar.square_select[5]``)
+   * - Global route overflow
+     - 0 (12.56% used)
+     - 0 (12.44% used)
+   * - Global route wire length
+     - 360,220 um
+     - 356,044 um
+   * - Placed utilization, macros included
+     - 46% (13,262 um\ :sup:`2`)
+     - 46% (13,250 um\ :sup:`2`)
+   * - Lane 3 west of the centre
+     - 0.8%
+     - 0.6%
+   * - Lane 0 west of the centre
+     - 99.8%
+     - 43.6%
+   * - Legalization
+     - passed
+     - passed, 0 cells in wrong regions
+
+The history input now sits beside the ring. At global route, with the
+clock tree built and the ring clocked ahead of the flip-flops, the ring's
+read path to it has +71.6 ps instead of +18.6 ps. Lane 3 stays east of
+the centre, and global route has no overflow. Its first pass needed one
+extra iteration to clear overflow, against 30 in R10.
+
+The rest of the block is arranged afresh. With the region taking the
+north side west of the ring, the conjugate history and its selection
+moved from over the coefficient macro to x = 42 to 86 um, beside the
+square history, and lanes 2 and 3 took the north half east of the
+centre. Lane 0 now spans x = 54 to 209 um in the south half and the
+reduction sits at x = 179 to 207 um, away from the canceller under the
+receive pins. The block's worst slack after the clock tree fell from
++61.4 to +7.9 ps, on a capture control path from
+``u_sequencer.take_delay`` to ``u_capture.done``, and at global route it
+is +12.2 ps against R10's +9.1 ps. The product paths from the merged
+registers keep +21.0 ps at global route, 57 ps less than in R10, because
+their first net still carries the 160 um capture branch.
+
+T17 to T19: separate carrier 1 registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T17 kept the history input's and the capture's carrier 1 registers apart
+in synthesis. ``runs/trials/synth_keep.tcl``, run as
+``SYNTH_CANONICALIZE_TCL``, sets ``keep`` on both sets of flip-flops, and
+Yosys merges no two cells that both carry it. Synthesis then gave 32
+``u_history.car1_i``/``car1_q`` registers beside the 32
+``u_capture.car1_sample`` registers, and floorplan and placement ran on 8
+threads with R10's settings. T18 added T14's region (without
+``car1_sample``), and T19 also let the region take the alignment logic
+that feeds both sets of registers, so that the capture's samples take the
+long wire east. The script in ``runs/trials/history_place.tcl`` is
+T19's. T13 and T14 counted the merged ``car1_sample`` registers among the
+history input's registers, and T18 left the samples and the logic that
+feeds them out of the region. Positions and slacks are taken as for T14,
+at placement.
+
+.. list-table:: History input at placement, R10 and T17 to T19
+   :header-rows: 1
+
+   * - Figure
+     - R10
+     - T17
+     - T18
+     - T19
+   * - History input, 5th to 95th percentile
+     - 186.1 to 258.9
+     - 164.1 to 233.8
+     - 91.7 to 112.7
+     - 91.8 to 112.6
+   * - Capture ``car1_sample`` registers (mean)
+     - 228.7 (merged)
+     - 260.0
+     - 164.8
+     - 158.8
+   * - Ring to ``car1_difference[13]``
+     - +74.5 ps
+     - +90.0 ps
+     - +92.1 ps
+     - +80.9 ps
+   * - Inside the history input
+     - +125.3 ps
+     - +145.7 ps
+     - +113.7 ps
+     - +118.0 ps
+   * - Worst setup of the block
+     - +13.8 ps
+     - +10.1 ps
+     - +37.4 ps
+     - +58.6 ps
+   * - Lane 0, 5th to 95th percentile (west of the centre)
+     - 47.2 to 127.2 (99.8%)
+     - 44.7 to 199.5 (43.3%)
+     - 24.5 to 207.8 (43.1%)
+     - 55.7 to 209.7 (43.1%)
+   * - Lane 3 west of the centre
+     - 0.8%
+     - 0.2%
+     - 0.3%
+     - 0.2%
+
+Separate registers alone moved the history input 19 um west, and the
+capture's samples went east beside the capture words. The alignment
+logic, which feeds both sets, stayed between them, and so did much of
+the history input. With the region the history input sits beside the
+ring, but the ring's read path gains only 6 to 18 ps at placement,
+because its delay is the macro's access and a 16-bit subtraction, not
+the distance. The path from the ring through ``car1_difference[13]`` on
+run R11's routed block shows it:
+
+.. code-block:: text
+
+   239.8  465.5 ^ u_ring.u_ring_ram.u_sram/rd_out[32] (fakeram_256x64)
+    39.2  504.7 ^ _077440_/Y (AO22x1_ASAP7_75t_R)
+    31.4  536.1 ^ place4086/Y (BUFx6f_ASAP7_75t_L)
+    75.3  611.4 v _077442_/Y (INVx1_ASAP7_75t_R)
+   ...                       (carry chain, 13 cells)
+          1017.3   data arrival time
+          1153.5   data required time
+           136.2   slack (MET)
+
+All three rearranged the block, T17 without any region: lane 0
+stretched across the centre, and with the regions the conjugate history
+moved beside the square history and the reduction east of the
+coefficient macro, as in T14.
+
+Outcome
+~~~~~~~
+
+The region was not taken into the flow. It moves the history input beside
+the ring, but buys little on the ring's read path and rearranges lanes 0
+and 2, the conjugate history and the reduction, which the specification
+and the routed figures of the release would then have to follow. The
+register merge stays, because splitting it alone moves the history input
+only 19 um and still stretches lane 0 across the centre. The release flow keeps R10's placement. Its routed balance
+slows the east quarter of the trunk, so the history input's flip-flops
+(tap 2's zone) are clocked about 20 ps later than in R10, while the ring
+keeps its lead. On R11's routed block the ring's read path into the
+history input has +136.2 ps at SS against +85.5 ps in R10 and +51.3 ps in
+R3, all on the ring macro's typical view with sign-off's 10% derate. The
+path fails only if the macro's access at SS is about 1.6 times its
+derated typical value (239.8 ps), against 1.3 to 1.5 times in R3. A
+register at the ring's output would remove the path at the cost of a
+cycle of latency.
+
+Not checked
+~~~~~~~~~~~
+
+T13 to T15 and T17 to T19 were not routed and not signed off, and their
+hold, FF corner and clock figures were not taken. T17 was not taken
+through the clock tree. The figures rest on the ring macro's typical
+view and are estimates.
