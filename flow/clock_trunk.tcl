@@ -45,15 +45,12 @@ foreach row [$block getRows] {
 }
 
 # Create one placed trunk buffer
-proc trunk_buffer {name x y input {master ""}} {
+proc trunk_buffer {name x y input} {
   set block [ord::get_db_block]
   set site [[lindex [$block getRows] 0] getSite]
   set site_width [$site getWidth]
   set x0 [[$block getCoreArea] xMin]
-  if {$master eq ""} {
-    set master $::trunk_master
-  }
-  set buffer [odb::dbInst_create $block $master $name]
+  set buffer [odb::dbInst_create $block $::trunk_master $name]
   set output [odb::dbNet_create $block "${name}_out"]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $input
@@ -63,13 +60,11 @@ proc trunk_buffer {name x y input {master ""}} {
   return $output
 }
 
-# Run the trunk from the pin to the centre through a root buffer half way.
-# Without it the tree builder's wire repair puts a buffer of its own there.
-set strong_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+# Run the trunk from the pin to the centre. The pin drives it directly: a
+# root buffer beside the pin added one more stage of insertion delay.
+set root_net $clock_net
 set centre [expr {($span_west + $span_east) / 2}]
 set length [expr {$span_east - $span_west}]
-set pin_x [[[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox] xMin]
-set root_net [trunk_buffer clock_trunk_root [expr {($pin_x + $centre) / 2}] $trunk_y $clock_net $strong_master]
 set level_nets [list [trunk_buffer clock_trunk_centre $centre $trunk_y $root_net]]
 set level_xs [list $centre]
 set inner_nets {}
@@ -128,7 +123,7 @@ foreach iterm $gates {
 }
 
 set ::clock_trunk_taps [lmap net $tap_nets {$net getName}]
-set ::clock_trunk_nets [concat [list [$clock_net getName] [$root_net getName]] [lmap net $inner_nets {$net getName}]]
+set ::clock_trunk_nets [concat [list [$clock_net getName]] [lmap net $inner_nets {$net getName}]]
 utl::info FLW 950 [format "Clock trunk at y %.2f um over x %.1f to %.1f um: %d taps %.1f um apart, %d flip-flops, %d clock gates." \
   [expr {$trunk_y / double($microns)}] [expr {$span_west / double($microns)}] [expr {$span_east / double($microns)}] \
   [llength $tap_nets] [expr {$zone_width / $microns}] [llength $flops] [llength $gates]]
@@ -141,28 +136,11 @@ set reg_clock_net [[[$block findBTerm reg_clk] getNet] getName]
 set local_roots [join [concat $::clock_trunk_taps $gate_nets [list $reg_clock_net]] " "]
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$local_roots}"
 
-# Feed the SRAM clock pins from a branch of their own beside the centre,
-# split into a west and an east arm at the centre. Each pin gets a buffer
-# 2 um west of it, where every macro's pins face, and cts_finish.tcl delays
-# each buffer to a set lead on the flip-flops.
+# Feed the SRAM clock pins from a branch of their own beside the centre. Each
+# pin gets a buffer 2 um west of it, where every macro's pins face, and
+# cts_finish.tcl delays each buffer to a set lead on the flip-flops.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set memory_y [expr {$trunk_y + $row_height}]
-set memory_net [trunk_buffer clock_trunk_memory $centre $memory_y $root_net]
-set arm_xs {west {} east {}}
-foreach entry $::sram_clock_pins {
-  lassign $entry name clock
-  lassign [[[$block findInst $name] findITerm clk] getAvgXY] found pin_x pin_y
-  dict lappend arm_xs [expr {$pin_x < $centre ? "west" : "east"}] $pin_x
-}
-set arm_nets {}
-dict for {side xs} $arm_xs {
-  if {[llength $xs] == 0} {
-    continue
-  }
-  set mean [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
-  dict set arm_nets $side [trunk_buffer clock_trunk_memory_$side [expr {($centre + $mean) / 2}] $memory_y $memory_net $strong_master]
-  lappend ::clock_trunk_nets [[dict get $arm_nets $side] getName]
-}
+set memory_net [trunk_buffer clock_trunk_memory $centre [expr {$trunk_y + $row_height}] $root_net]
 set ::sram_feeds {}
 set index 0
 foreach entry $::sram_clock_pins {
@@ -172,7 +150,7 @@ foreach entry $::sram_clock_pins {
   set buffer [odb::dbInst_create $block $::trunk_master "sram_clock_buffer_$index"]
   set output [odb::dbNet_create $block "sram_clock_$index"]
   $output setSigType CLOCK
-  [$buffer findITerm A] connect [dict get $arm_nets [expr {$pin_x < $centre ? "west" : "east"}]]
+  [$buffer findITerm A] connect $memory_net
   [$buffer findITerm Y] connect $output
   $iterm connect $output
   $buffer setLocation [expr {$pin_x - 2 * $microns}] $pin_y
