@@ -108,8 +108,8 @@ branch with its lead.
    * - DR16
      - The band between lane 3 and the capture pillars lets the placer put the history input about 100 um east of the ring that feeds it. Its 51 ps of setup margin at SS rests on the ring macro's single typical view, and an access time 1.3 to 1.5 times longer at SS would turn it negative. The carrier 1 square then returns 150 to 200 um west to the square history.
      - medium
-     - No change in this release. The margin is marked as an estimate in the specification, and the path is named to be timed again with the macros' corner views. A hard blockage over 40 um of the band (trial T6) left the history input at x = 155 to 209 um and pushed lane 3 across the centre, so it was not kept. A placement region for the history input or a register at the ring output are the fixes for a derivative.
-     - run R3's timing and trial T6 (``runs/lane_zones.rst``)
+     - Open, and the placement is unchanged. Release 1.0 left it for a derivative after a hard blockage over 40 um of the band (trial T6) pushed lane 3 across the centre. Release 1.1 traced the pull east to synthesis, which merges the history input's carrier 1 registers with the capture's samples, and to the alignment logic that feeds both. A placement region puts the history input beside the ring (T14, T18, T19), but gains 6 to 18 ps on the read path at placement, whose delay is the macro's access and a subtraction, and moves lane 0 across the centre and the conjugate history west, so it was not taken. The release's routed clock balance clocks the history input's zone later, and the macro's worst read path into the history input keeps +105.1 ps at SS in run R14 (R10: +92.7 ps, timed the same way), so it fails only at about 1.4 times the derated typical access time. The margin stays marked as an estimate until the macros have corner views. A register at the ring output remains the fix for a derivative.
+     - runs R3, R10 and R14, trials T6, T13 to T15 and T17 to T19 (``runs/lane_zones.rst``)
    * - DR17
      - The SRAM clock lead, the margins of the macro paths and the setup margin into the macros rest on the fakeram models' typical corner but were not marked as estimates.
      - minor

@@ -94,7 +94,7 @@ and M7, alternately, at a pitch of 0.384 um, and west pins on M4 and M6.
 M6 like the clock trunk that starts at it. The pin order file
 ``build/views/txlc_pins.csv`` gives each pin's edge, layer and centre, and
 the table below gives the same for the database of run R6, which the
-release run R10 repeated.
+release runs R10 and R14 repeated (R14: 0.97% and 1.28%).
 
 .. include:: pin_table.rst
 
@@ -136,22 +136,24 @@ Both enter on the west edge, ``core_clk`` at its middle. Inside the block
 trees, and the SRAM clock pins are clocked ahead of the flip-flops to
 cover the macros' hold.
 
-.. table:: Clock arrivals of run R6, routed (latest and median from ``scripts/check_clock.tcl`` without derates, mean from sign-off)
+.. table:: Clock arrivals of run R14, routed (latest and median from ``scripts/check_clock.tcl`` without derates, mean from sign-off)
 
    ============  =======================  =======================  ============================
    Clock         Latest flip-flop, SS/FF  Median, SS/FF            Mean used by the port
                                                                    budgets, SS/TT/FF
    ============  =======================  =======================  ============================
-   ``core_clk``  292.9 / 197.9 ps         278.6 / 183.0 ps         271.8 / 211.1 / 178.7 ps
+   ``core_clk``  291.9 / 197.8 ps         281.2 / 183.2 ps         276.6 / 213.9 / 180.2 ps
    ``reg_clk``   275.1 / 177.9 ps         269.6 / 172.4 ps         266.4 / 204.4 / 170.3 ps
    ============  =======================  =======================  ============================
 
-The ``core_clk`` flip-flops spread over 32.3 ps at SS and 31.1 ps at FF
-(goal 30 ps, open, see the specification's clock tree section). The SRAM
-clock pins arrive 55 to 74 ps ahead of the flip-flops' median at SS and
-39 to 49 ps at FF, on purpose, to cover the macros' hold. The block's
-internal hold margin at FF is +8.8 ps in both modes, and its output hold
-margin at FF +47.4 ps (``res_data``), both from sign-off.
+The ``core_clk`` flip-flops spread over 23.9 ps at SS and 24.8 ps at FF
+(goal 30 ps). Release 1.0 (run R10) spread over 32.3 and 31.1 ps, and
+its mean ``core_clk`` arrival was 271.8 / 211.1 / 178.7 ps, so a top
+balanced to 1.0's views sees the block's flip-flops about 5 ps later at
+SS with 1.1. The SRAM clock pins arrive 58 to 77 ps ahead of the
+flip-flops' median at SS and 39 to 49 ps at FF, on purpose, to cover the
+macros' hold. The block's internal hold margin at FF is +8.8 ps in both
+modes, from sign-off.
 
 Treat the mean arrival in the table as the block's clock latency when you
 balance your tree: the port budgets below count from it, so your

@@ -474,15 +474,24 @@ pillars setting its height, so the cells need about a third of the
 placeable area, and the placer, at a target density of 0.6, leaves the
 rest at the two ends of the block. No blockage or macro channel lies in
 the band. The history input is stretched through it, between the ring that
-feeds it and the capture records of carrier 1, and reads the ring from
-about 100 um away with 51 ps of setup margin in run R3. That margin rests
-on the ring macro's typical view with sign-off's 10% derate and is an
-estimate, and the path must be timed again once the macros have corner
-views. The cells of the history input belong beside the ring under the
-carrier pins, which would leave the band empty. A hard blockage over
-40 um of the band (trial T6) did not move them there: global placement put
-them at x = 155 to 209 um and pushed lane 3 across the centre, so the
-band is left open.
+feeds it and the capture records of carrier 1. Synthesis merges the
+history input's carrier 1 registers with the capture's sample registers,
+which take the same data, and the merged registers and the alignment
+logic in front of them drive both the squares and the capture records at
+x = 269 um. The history input therefore reads the ring from about 100 um
+away. In run R14 the macro's worst read path into it keeps 105 ps of
+setup margin at SS (93 ps in run R10), because the ring is clocked ahead
+of the flip-flops and the routed clock balance clocks the history
+input's zone later. The margin
+rests on the ring macro's typical view with sign-off's 10% derate and is
+an estimate, and the path must be timed again once the macros have corner
+views. A placement region puts the history input beside the ring, but it
+gains less than 20 ps on that path, whose delay is the macro's access and
+a 16-bit subtraction, and it moves lane 0 across the centre and the
+conjugate history beside the square history. Neither a region nor a
+split of the merged registers is therefore used (trials T13 to T19,
+*Lane zones on the routed R3 database*, section *History input beside the
+ring*), and the band is left open.
 
 The ring and the coefficient macro are offset along the block, so that
 together they never close the centre from north to south. Signals cross
@@ -507,7 +516,12 @@ Clock tree
 along the middle row of the core, a binary tree of ``BUFx12`` buffers with
 equal arms: one buffer at the centre of the flip-flops' span, two at a
 quarter of the span on either side, and four taps at the centres of four
-zones of equal length. The flip-flops run from x = 12 to 319 um, because
+zones of equal length. The tree builder's wire repair buffers the 166 um
+net from the pin to the centre buffer half way along it with a
+``BUFx12f`` (``wire5604`` in runs R10 and R14), which is the trunk's root
+buffer as built. A trunk script that placed these buffers itself moved
+the routing so that a ``reg_clk`` leaf broke the clock pin slew limit
+(runs R11 to R13), so the repair keeps placing them. The flip-flops run from x = 12 to 319 um, because
 capture control also sits in the channels between the pillars, so the
 centre buffer stands at about 166 um and not at the centre of the
 placement table. Each tap drives the flip-flops of its zone through
@@ -535,21 +549,33 @@ SS with placement parasitics. The root of each tap's local tree is
 delayed and sized towards the latest tap's mean arrival, and each clock
 gate's branch towards the mean arrival of the free flip-flops. A leaf more
 than 8 ps early then gets a delay buffer ahead of its driver, sized to the
-nearest step, and a leaf more than 5 ps late a stronger driver. The goals
+nearest step, and a leaf more than 5 ps late a stronger driver. The
+placement estimate takes every clock wire at the M5 rate and overstates
+the east half's local trees, whose inner nets the router puts on M6 and
+M7, so that once routed that half arrives about 13 ps before the west.
+
+The routed repair stage therefore balances both clocks again on the
+extracted parasitics, at SS and FF without derates. It swaps clock cells
+between SLVT, LVT and RVT one step at a time, slower above the earliest
+flip-flops and faster above the latest, and keeps each swap that lowers
+the skew, until the skew is under 25 ps or no swap helps. ASAP7's three
+flavours of a cell share one layout, so the swaps move no wire. The goals
 are under 300 ps of insertion delay and 30 ps of skew over every
-``core_clk`` flip-flop at SS and FF, measured by ``scripts/check_clock.tcl``
-on the routed block without derates. Run R5 met both (289.9 ps, 28.3 ps).
-Run R6, whose flow is the release's, reached 292.9 ps and 32.3 ps: the
-placement estimate overstates the east half's local trees, whose inner
-nets the router puts on M6 and M7, so that half arrives about 13 ps early
-once routed. The skew goal is open, and the run records give the three
-attempts at balancing towards the router's layers.
+``core_clk`` flip-flop at SS and FF, measured by
+``scripts/check_clock.tcl`` on the routed block without derates. In run
+R14 the balance takes the trunk's east quarter buffer from SLVT to LVT,
+which answers the step between the halves, speeds the latest coefficient
+stage gate from RVT to LVT, and slows twelve leaf and branch buffers and
+one delay buffer to LVT. ``core_clk`` then has 291.9 ps of insertion delay
+and 23.9 ps of skew at SS (24.8 ps at FF), and ``reg_clk`` 275.1 ps and
+14.1 ps (13.3 ps), which needed no swap.
 
 The five SRAM clock pins hang on a branch of their own, which leaves the
-pin's trunk net at the centre buffer and ends in a buffer 2 um west of
-each pin. Each pin is delayed to 70 ps ahead of the flip-flops' median
-arrival at SS on placement parasitics. Routed, the lead was 50 to 71 ps at
-SS and 34 to 46 ps at FF in run R5. Every fakeram input needs 50 ps of
+root buffer's net at the centre buffer and ends in a buffer 2 um west of
+each pin. The wire repair splits it at the centre into a west arm for the
+ring and coefficient macros and an east arm for the capture macros. Each pin is delayed to 70 ps ahead of
+the flip-flops' median arrival at SS on placement parasitics. Routed, the
+lead is 58 to 77 ps at SS and 39 to 49 ps at FF in run R14. Every fakeram input needs 50 ps of
 hold, and with the pins clocked together with the flip-flops each input
 took about five hold buffers. With the lead the block needs about 1,600
 hold buffers instead of 4,000, and the inputs that still need some are
@@ -564,7 +590,7 @@ SRAM arrivals and their lead beside it.
 root to 15 ps ahead of the mean arrival of ``core_clk`` on placement
 parasitics. The estimate takes the trunk's wide wires at the M5 rate, so
 ``core_clk`` comes out about 20 ps earlier than ``reg_clk`` once routed,
-and in run R6 ``reg_clk``'s median was 9 ps ahead of ``core_clk``'s. The shift mode times both clocks
+and in run R14 ``reg_clk``'s median was 12 ps ahead of ``core_clk``'s. The shift mode times both clocks
 in phase, and without the delay the ``reg_clk`` to ``core_clk`` paths
 missed hold by about 160 ps.
 

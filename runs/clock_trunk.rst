@@ -310,3 +310,149 @@ The release flow (ce1e413) therefore keeps R6's balancing on placement
 parasitics, and ``clock_skew`` stays open with R6's 32.3 ps. Measuring the
 offsets in a session of its own and balancing in a fresh one, which never
 holds a global route, is the next step.
+
+Repair buffers on the trunk
+---------------------------
+
+In R6 and R10 the worst setup path's clock began with ``wire5604``
+(``BUFx12f``), which the specification's tree did not name. The tree
+builder's wire repair (``-repair_clock_nets`` in ``CTS_ARGS``) adds it in
+the clock tree stage, half way along the 166 um net from the ``core_clk``
+pin to the centre buffer, and splits the SRAM branch with two more
+(``max_length5606`` beside the centre driving the ring and coefficient
+feeds, ``wire5605`` at x = 221 um driving the capture feeds).
+
+R11 to R13 built these buffers in ``flow/clock_trunk.tcl`` instead: a root
+buffer half way from the pin to the centre, and a west and an east arm on
+the SRAM branch half way between the centre and the mean of their pins,
+all ``BUFx12f`` with the trunk rule. The clock tree stage then added no
+repair buffer and matched R10's flip-flop arrivals within 0.5 ps, but the
+routing moved. The router took ``reg_clk``'s leaf
+``clknet_3_6__leaf_reg_clk`` onto M2 to M4 over 93 um, where R10 had it on
+M5 and M6 over 53 um (M2 15.4, M3 55.1, M4 22.8 um against M2 13.9, M3 4.1,
+M5 14.6, M6 19.7 um). Its eight flip-flops of ``u_reg_port`` reached
+83.3 ps of clock pin slew at TT against the limit of 60 ps (R10: 43.3 ps),
+and one data net (``place4991/A``) ended at 320.2 ps against the 320 ps
+transition limit. Sign-off of R13 failed on both (``clocks``,
+``electrical``).
+
+T20 tried to mend the leaf at global route, in ``POST_GLOBAL_ROUTE_TCL``,
+by sizing its driver up whenever a clock pin read over 60 ps at SS on
+global-route parasitics and routing the changed nets again. The wire sets
+that slew: the leaf read 93.2 ps with ``BUFx12``, 92.2 with ``BUFx12f``,
+90.6 with ``BUFx16f`` and 90.5 ps with ``BUFx24``. The stage then stopped
+on the same ``EST-0104`` (inconsistent parasitics state) as R7 to R9,
+after the incremental global routes of the hook. The release flow
+therefore keeps release 1.0's trunk script, and the wire repair's three
+buffers are part of the trunk as built. The specification now names them.
+
+Routed balance by threshold swaps (T16, R11, R14)
+-------------------------------------------------
+
+R10's routed arrival map (``scripts/clock_map.tcl`` on ``6_final.odb``
+with sign-off's SS parasitics) shows the step between the halves and a
+few late branches in the west:
+
+.. code-block:: text
+
+   core_clk flip-flops: 4748, arrival 260.7 to 292.9 ps (spread 32.3), median 278.6
+     x 120 to 140 um:   635 flip-flops, mean  281.5, min  263.2, max  292.9 ps
+     x 180 to 200 um:   409 flip-flops, mean  267.0, min  262.0, max  270.2 ps
+     x 200 to 220 um:   314 flip-flops, mean  264.6, min  260.7, max  270.1 ps
+     x 280 to 300 um:   111 flip-flops, mean  264.7, min  261.1, max  267.0 ps
+   Latest leaves: the four coefficient stage gates' leaves (287.2 to 292.2 ps, behind
+     ICGx1_ASAP7_75t_R) and tap 1's leaves 29, 30 and 20 (287.9 to 289.8 ps)
+
+The east half is early as a whole, so the cure lies at the level that
+feeds it, and sizing a clock buffer on the routed block would move its
+pins and need its nets routed again. ASAP7's SLVT, LVT and RVT cells
+have the same outline and pins and differ only in their implant layers
+(``BUFx12``'s three LEF macros differ in their names and the two
+``*VTN``/``*VTP`` layers alone), so a threshold swap slows or speeds a
+clock cell by a few picoseconds and leaves every wire in place. The
+clock buffers are SLVT, so they can be slowed, and the clock gates are
+RVT, so they can be sped up.
+
+``flow/clock_balance.tcl`` runs in the routed repair stage on the
+extracted parasitics at SS and FF, without derates as the clock check
+measures. Each round it tries one step slower on every cell above the
+three earliest leaves of each corner that does not also clock the latest
+flip-flop, and one step faster on the cells above the latest flip-flop,
+and keeps the swap that lowers the worse corner's skew most, or failing
+that the spread below a window of the goal's width. It stops at the goal
+of 25 ps, when no swap helps, or after 40 rounds, and writes each swap to
+``5_4_clock_balance.rpt``.
+
+T16 ran a first version on a copy of R10's routed database. It tried only
+the leaf of the single earliest flip-flop and its parent, and stopped
+after 7 swaps at 27.1 ps (SS) and 28.0 ps (FF), because the earliest
+flip-flops sat under several leaves at once and no single swap moved the
+end. The window term and the whole path above the early leaves came from
+that. The final version on the same database:
+
+.. code-block:: text
+
+   Clock balance of core_clk before: slow 32.3 ps, fast 31.1 ps
+   Clock balance of core_clk: clock_trunk_1_1 BUFx12_ASAP7_75t_SL -> BUFx12_ASAP7_75t_L: slow 29.8 ps, fast 28.5 ps
+   Clock balance of core_clk: u_coef.g_stage\[3\].u_stage_gate.u_icg ICGx1_ASAP7_75t_R -> ICGx1_ASAP7_75t_L: slow 28.2 ps, fast 28.5 ps
+   ...
+   Clock balance of core_clk after: slow 23.9 ps, fast 24.8 ps, 15 swaps
+   Clock balance of reg_clk before: slow 14.1 ps, fast 13.3 ps
+
+The first swap takes the east quarter buffer of the trunk, which feeds
+taps 2 and 3 and the capture gates, from SLVT to LVT, and so answers the
+step that the maps of R6 and R10 show. The second speeds the latest
+coefficient stage gate. The others slow single leaves and branch buffers
+of taps 1 and 2 and the capture gates.
+
+R11 ran the same stage on the designed trunk of the previous section and
+went from 37.7 / 35.8 ps to 24.5 / 26.0 ps with 9 swaps (``reg_clk``
+27.7 / 26.7 to 23.4 / 24.6 ps with 2). No setup or hold check missed, so
+nothing was routed again, and ``scripts/compare_wires.tcl`` found every
+wire of the stage's output equal to the routed database's (55,539 nets,
+361 clock nets).
+
+R14, the release run of 1.1, repeated R10 up to the routed database and
+then made the same 15 swaps as the final version on R10's database above.
+``scripts/check_clock.tcl`` on its final database (``r14_clock.txt``):
+
+.. code-block:: text
+
+   ok   core_clk slow insertion  291.9 ps (limit 300), skew  23.9 ps over 4748 flip-flops (limit 30), median 281.2
+   ok   core_clk fast insertion  197.8 ps (limit 300), skew  24.8 ps over 4748 flip-flops (limit 30), median 183.2
+   ok   reg_clk  slow insertion  275.1 ps (limit 300), skew  14.1 ps over 81 flip-flops (limit 30), median 269.6
+   ok   reg_clk  fast insertion  177.9 ps (limit 300), skew  13.3 ps over 81 flip-flops (limit 30), median 172.4
+   clock: PASS (insertion under 300.0 ps and skew under 30.0 ps for both clocks at SS and FF)
+
+The swaps cost no timing: sign-off's setup slack at SS rose from +26.2 to
++32.8 ps, because the east quarter now clocks the capture side of R10's
+worst path (``u_ring.use_bypass`` into the history input) later, and hold
+at FF stayed at +8.8 ps. The SLVT share fell from 20.2% to 20.1%. The
+``clock_skew`` row has left ``signoff/pending``.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table:: core_clk on the routed block, SS and FF without derates
+   :header-rows: 1
+
+   * - Run
+     - Flow
+     - Skew SS / FF (ps)
+     - Insertion SS (ps)
+   * - R6, R10
+     - balance on placement parasitics
+     - 32.3 / 31.1
+     - 292.9
+   * - T16
+     - first routed balance on R10's database, 7 swaps
+     - 27.1 / 28.0
+     - not taken
+   * - R11
+     - designed root and SRAM arms, routed balance, 9 swaps
+     - 24.5 / 26.0
+     - 292.8
+   * - R14
+     - release 1.0's trunk, routed balance, 15 swaps
+     - 23.9 / 24.8
+     - 291.9

@@ -708,19 +708,19 @@ logic, which feeds both sets, stayed between them, and so did much of
 the history input. With the region the history input sits beside the
 ring, but the ring's read path gains only 6 to 18 ps at placement,
 because its delay is the macro's access and a 16-bit subtraction, not
-the distance. The path from the ring through ``car1_difference[13]`` on
-run R11's routed block shows it:
+the distance. The path from the ring into ``car1_difference[13]`` on the
+release run R14's routed block (sign-off's SS parasitics) shows it:
 
 .. code-block:: text
 
-   239.8  465.5 ^ u_ring.u_ring_ram.u_sram/rd_out[32] (fakeram_256x64)
-    39.2  504.7 ^ _077440_/Y (AO22x1_ASAP7_75t_R)
-    31.4  536.1 ^ place4086/Y (BUFx6f_ASAP7_75t_L)
-    75.3  611.4 v _077442_/Y (INVx1_ASAP7_75t_R)
-   ...                       (carry chain, 13 cells)
-          1017.3   data arrival time
-          1153.5   data required time
-           136.2   slack (MET)
+   239.8  474.3 ^ u_ring.u_ring_ram.u_sram/rd_out[33] (fakeram_256x64)
+    42.9  517.2 ^ _071914_/Y (AO22x1_ASAP7_75t_R)
+    43.0  560.3 ^ place4097/Y (BUFx3_ASAP7_75t_L)
+    45.3  605.5 v _077444_/Y (INVx1_ASAP7_75t_R)
+   ...                       (carry chain, 17 cells)
+          1025.4   data arrival time
+          1151.1   data required time
+           125.7   slack (MET)
 
 All three rearranged the block, T17 without any region: lane 0
 stretched across the centre, and with the regions the conjugate history
@@ -736,13 +736,30 @@ and 2, the conjugate history and the reduction, which the specification
 and the routed figures of the release would then have to follow. The
 register merge stays, because splitting it alone moves the history input
 only 19 um and still stretches lane 0 across the centre. The release flow keeps R10's placement. Its routed balance
-slows the east quarter of the trunk, so the history input's flip-flops
-(tap 2's zone) are clocked about 20 ps later than in R10, while the ring
-keeps its lead. On R11's routed block the ring's read path into the
-history input has +136.2 ps at SS against +85.5 ps in R10 and +51.3 ps in
-R3, all on the ring macro's typical view with sign-off's 10% derate. The
-path fails only if the macro's access at SS is about 1.6 times its
-derated typical value (239.8 ps), against 1.3 to 1.5 times in R3. A
+slows the east quarter of the trunk by one threshold step, so the
+history input's flip-flops (tap 2's zone) are clocked later than in R10,
+while the ring keeps its lead. Timed the same way on sign-off's SS
+parasitics, with derates and the SS libraries, the ring macro's read
+paths into the history input keep:
+
+.. list-table:: Ring macro to history input, SS (estimates)
+   :header-rows: 1
+
+   * - Endpoint
+     - R10
+     - R14
+   * - ``u_history.car1_sum[16]`` (worst)
+     - +92.7 ps
+     - +105.1 ps
+   * - ``u_history.car1_difference[13]``
+     - +113.2 ps
+     - +125.7 ps
+
+R3 had +51.3 ps into ``car1_difference[13]``, and the +85.5 ps of the
+trials above counts paths from the ring's registers as well as from the
+macro. The worst read path fails only if the macro's access at SS is
+about 1.4 times its derated typical value (239.8 ps), and these figures
+rest on the ring macro's typical view with sign-off's 10% derate. A
 register at the ring's output would remove the path at the cost of a
 cycle of latency.
 

@@ -220,10 +220,50 @@ timing figures are estimates.
      - 0 router, 0 judged
      - 6,972
      - 54,720
+   * - R11
+     - working tree after c454c5f
+     - R10's placement, designed root buffer and SRAM arms, routed clock balance (9 swaps): core_clk skew 24.5 / 26.0 ps; reg_clk leaf at 83.3 ps slew (TT, found in R12)
+     - +24.2 (flow)
+     - 0
+     - +8.7 ps (flow)
+     - 0 (12.69%)
+     - 0 router
+     - 6,973
+     - 54,729
+   * - R12
+     - f7bc78a
+     - make signoff from a clean checkout: SIGNOFF FAIL (routing, drc, lvs from wires written after an in-session extraction; clocks 83.3 ps slew; electrical 320.2 ps)
+     - +24.2
+     - 0
+     - +8.6 ps at FF
+     - 0 (12.69%)
+     - 21,279 in sign-off
+     - 6,973
+     - 54,729
+   * - R13
+     - 2b4a023
+     - as R12 with the extraction in a session of its own: SIGNOFF FAIL with 26 passed; routing, drc and lvs pass, clocks (83.3 ps) and electrical (320.2 ps) fail as in R12
+     - +24.2
+     - 0
+     - +8.6 ps at FF
+     - 0 (12.69%)
+     - 0 router, 0 judged
+     - 6,973
+     - 54,729
+   * - R14
+     - d5a4a1c (release 1.1)
+     - make signoff from a clean checkout, then --release: SIGNOFF PASS in both (28 and 29 checks); repeats R10 up to the routed database; routed clock balance, 15 swaps; own clock check passes (skew 23.9 / 24.8 ps)
+     - +32.8
+     - 0
+     - +8.8 ps at FF (func and shift)
+     - 0 (12.56%)
+     - 0 router, 0 judged
+     - 6,972
+     - 54,720
 
 Runs marked "working tree" used RTL and scripts between two commits, while
 the RTL and flow were still being written; P3 is the first run of committed
-files. Records: ``final_r10.rst`` (R10, release 1.0), ``clock_trunk.rst`` (T1 to T12, R5 to R9), ``lane_zones.rst``,
+files. Records: ``final_r14.rst`` (R14, release 1.1), ``final_r10.rst`` (R10, release 1.0), ``clock_trunk.rst`` (T1 to T12, R5 to R9, T16, T20, R11 to R13), ``routed_repair.rst`` (E2 to E7), ``lane_zones.rst`` (T6, T13 to T15, T17 to T19),
 ``views.rst``, ``mutant_draws.rst``, ``final_r3.rst`` (R3 and R4), ``clock_fixes.rst`` (B1 to B4 and E1),
 ``final_r2.rst`` (R2), ``clock_route.rst`` (R1), ``synthesis.rst`` (S1, S2, recipe and lane count) and
 ``placement.rst`` (P1 to P3). Cell counts and areas leave out the macros, taps and fill.

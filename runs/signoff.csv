@@ -8,8 +8,8 @@ txlc,exceptions,12
 txlc,hold_slack_ns,0.008786
 txlc,max_delays_ns,7.35294
 txlc,period_ns,0.941176
-txlc,power_mw,49.1795
-txlc,setup_slack_ns,0.026249
+txlc,power_mw,49.1645
+txlc,setup_slack_ns,0.032779
 txlc,synth_cells,53323
 txlc,timed_endpoints,20668
 txlc,wire_length_um,277509

@@ -8,34 +8,34 @@ on four multiplier lanes (32 kernel terms), which it subtracts from the
 aligned receive stream. The block is hardened flat on ASAP7 at 1.0625 GHz
 with five SRAM macros, and the chip carries eight copies of it.
 
-![Routed TXLC, run R10](runs/routed.png)
+![Routed TXLC, run R14](runs/routed.png)
 
 ## Targets and results
 
-Release 1.0 is commit ce1e413, tagged `v1.0`. Its release run R10, `make
-signoff` from a clean checkout, gives **SIGNOFF PASS** (29 checks passed
-in both modes at SS, TT and FF), and `signoff run signoff/txlc.toml
---release` on the same database gives SIGNOFF PASS as well. The block is
-**not signed off against all of its targets**: the project's own clock
-check misses the skew goal (32.3 ps at SS against 30 ps) after three
-attempts, and that item stays open in signoff/pending.
+Release 1.1 is commit d5a4a1c, tagged `v1.1`. Its release run R14, `make
+signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build
+folder, gives **SIGNOFF PASS** (28 checks passed in both modes at SS, TT
+and FF), and `signoff run signoff/txlc.toml --release` on the same
+database gives SIGNOFF PASS with 29 checks, the locked limits and the
+record included. The project's own checks pass as well, the clock check
+included, so the block meets every target below. Release 1.0 (commit
+ce1e413, tag `v1.0`, run R10) missed the skew goal with 32.3 ps.
 
-Each figure below comes from run R10, `make signoff` from a clean
-checkout of commit ce1e413 (runs/final_r10.rst). The fakeram macros
-have only typical timing views, so every timing, power and drop figure is
-an estimate.
+Each figure below comes from run R14 (runs/final_r14.rst). The fakeram
+macros have only typical timing views, so every timing, power and drop
+figure is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, func | WNS >= 0 | +26.2 ps | sign-off |
+| Setup at SS, func | WNS >= 0 | +32.8 ps | sign-off |
 | Hold at FF, func and shift | WNS >= 0 | +8.8 ps | sign-off |
 | Setup, shift at 10 ns | WNS >= 0 | +4,722 ps | sign-off |
 | Global route overflow | none | 0 (12.56% used) | scripts/check_overflow.py |
 | Router and DRC markers | none | 0 and 0 | sign-off |
 | Static IR drop | <= 3% per rail | 1.28% (worst rail) | sign-off |
 | Clock pin slew at TT | <= 60 ps | 43.3 ps | sign-off |
-| core_clk insertion at SS | < 300 ps | 292.9 ps | scripts/check_clock.tcl |
-| core_clk skew over flip-flops, SS / FF | < 30 ps | 32.3 / 31.1 ps (missed) | scripts/check_clock.tcl |
+| core_clk insertion at SS | < 300 ps | 291.9 ps | scripts/check_clock.tcl |
+| core_clk skew over flip-flops, SS / FF | < 30 ps | 23.9 / 24.8 ps | scripts/check_clock.tcl |
 | Throughput | <= 8 cycles per residual | 8.000 | bench `+test=workload` |
 | Receive in to residual out | <= 4 cycles | 2 | bench `+test=latency` |
 | Carrier in to estimate, D = 0 | <= 24 cycles | 22 | bench `+test=latency` |
@@ -43,31 +43,48 @@ an estimate.
 | Die area | <= 30,800 um2 | 30,789.8 um2 | sign-off |
 | Starting utilization | 46% | 45.7% (outline frozen at R3) | run R3 |
 | Aspect ratio | 4:1 | 4.000 (340.2 x 85.05 um core) | sign-off |
-| SLVT share | <= 35% of cells | 20.2% | scripts/check_vt_share.py |
+| SLVT share | <= 35% of cells | 20.1% | scripts/check_vt_share.py |
 | Power on the workload | none set | 49.2 mW | sign-off |
 
 ## Status
 
-Open, in signoff/pending: the `core_clk` skew goal. The designed trunk
-and its local trees are balanced on placement parasitics, which take
-every clock wire at the M5 rate, and once routed the east half of the
-block arrives about 13 ps before the west. Three attempts missed the
-goal: balancing on placement parasitics (run R5 reached 28.3 ps, but R6
-and R10 32.3 ps with the same tree stage), sizing roots and leaves at
-global route towards global-route arrivals (34.2 ps on global-route
-parasitics, trial T10), and rebalancing towards a global route with
-buffers, which OpenROAD stopped with EST-0104 (runs R7 to R9,
-runs/clock_trunk.rst). The figures rest on the fakeram macros' typical
-views. Review finding DR16 (the history input placed 100 um east of the
-ring, with 51 ps of estimated setup margin) is left for a derivative.
+Release 1.1 keeps 1.0's placement and routing, which R14 repeated byte
+for byte up to the routed database, and changes the routed repair stage.
+The stage now extracts the block in a session of its own and balances
+both clocks on those parasitics by swapping clock cells between SLVT, LVT
+and RVT, which share one layout, so no wire moves (15 swaps in R14, skew
+32.3 to 23.9 ps at SS). When a setup or hold check misses, it repairs and
+routes again only the nets of the cells it changed, and it fails when
+any other wire differs from the routed database
+(scripts/compare_wires.tcl). runs/clock_trunk.rst and
+runs/routed_repair.rst record the work.
 
-Everything else is met: the designed trunk on M6 and M7 with its legal
+Open items and known weaknesses:
+
+- Review finding DR16 stays open. The history input still lies about
+  100 um east of the ring that feeds it, because synthesis merges its
+  carrier 1 registers with the capture's samples. A placement region puts
+  it beside the ring but gains under 20 ps and rearranges lanes 0 and 2
+  (trials T13 to T19, runs/lane_zones.rst). The ring macro's worst read
+  path into it has +105.1 ps at SS in R14 (R10: +92.7 ps), an estimate
+  on the macro's typical view.
+- The trunk's root buffer and the two buffers that split the SRAM branch
+  are still added by the tree builder's wire repair (`wire5604` and
+  others). Building them in the trunk script (runs R11 to R13) moved the
+  routing so that a `reg_clk` leaf reached 83.3 ps of clock pin slew, so
+  the specification names the repair's buffers as the trunk built.
+- The repair branch of the routed repair stage keeps every other wire
+  only when the router clears its markers in its first iterations. In
+  run E7 (a forced repair of 9 cells) the router moved 100 other nets,
+  7 of them clock nets, and the stage failed on its wire comparison.
+  No release run needed a repair.
+
+The earlier results hold: the designed trunk on M6 and M7 with its legal
 wide rule, the SRAM clock branch with its lead (1,600 hold buffers
-instead of 4,000), the unfenced placement that the specification now
-describes and that a review checked, scan chains that end on no
-synchronizer first stage, and hand-off views whose timing models agree
-with flat timing within 2.3 ps, against the check's 5 ps
-(runs/views.rst).
+instead of 4,000), the unfenced placement that the specification
+describes, scan chains that end on no synchronizer first stage, and
+hand-off views whose timing models agree with flat timing within the
+check's 5 ps (runs/views.rst).
 
 The RTL at LANES = 4 was frozen at commit 0cd36d0, and commit 014b5d8
 changed it for findings DR12 to DR14 of the design review. The bench has
@@ -91,7 +108,7 @@ as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model test, four-state check, bench with mutants and coverage, flow through global placement, early sign-off, floorplan and Vt checks |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stages, each rerun when the content of its inputs changes; `eco` repairs what the routed parasitics still miss |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stages, each rerun when the content of its inputs changes; `eco` balances the clocks on the routed parasitics and repairs what they still miss |
 | `make signoff` | the whole flow, `signoff run signoff/txlc.toml` and the project's own checks (`SIGNOFF_ARGS=--record` records the figures) |
 | `make views` | the hand-off views from the final database: GDS, LEF, Liberty pairs at SS and FF for both modes, netlist, SPEF, stand-alone SDC for both modes, the pin order file, and their check |
 
