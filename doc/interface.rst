@@ -106,7 +106,7 @@ Addresses are word addresses, and every register is 32 bits wide.
    0x0000           ID             R       31:8 0x54584C, 7:0 ``LANES``
    0x0001           CTRL           RW      0 ENABLE, 6:4 SET
    0x0002           ALIGN          RW      7:0 DELAY (``D``), 19:16 GAP (``G``)
-   0x0003           STATUS         R/W1C   0 MISMATCH, 1 EARLY, 2 OVERFLOW, 3 UNDERRUN (sticky);
+   0x0003           STATUS         R/W1C   0 MISMATCH, 1 EARLY, 2 OVERFLOW, 3 UNDERRUN, 4 CLIP (sticky);
                                            8 PAIRING, 9 BUSY, 10 DONE (read only)
    0x0004           CAPTURE        W       0 START, reads as 0
    0x0005           COEF_WRITE     W       5:0 coefficient word address, reads as 0
@@ -131,6 +131,7 @@ Every register resets to zero on ``core_rst_n``.
    EARLY     a carrier sample comes less than 8 cycles after the last
    OVERFLOW  an estimate finds the queue full, and pairing starts again
    UNDERRUN  a receive sample after the start of pairing finds the queue empty
+   CLIP      the residual of a paired receive sample saturates in I or in Q
    PAIRING   pairing has started and ``CTRL.ENABLE`` is high
    BUSY      a capture is in progress
    DONE      the last capture is complete
@@ -138,6 +139,18 @@ Every register resets to zero on ``core_rst_n``.
 
 A write of 1 clears a sticky bit. A bit that is set in the same cycle as
 the write that clears it stays set.
+
+``STATUS.CLIP`` is set when the subtraction of an estimate from a receive
+sample leaves the 16-bit range in I or in Q, so that the residual part was
+limited to 32767 or -32768. A difference of exactly 32767 or -32768 is not
+a clip. The bit is set at the clock edge that loads the clipped residual,
+so it reads high from the cycle in which that residual is on ``res_data``.
+Receive samples that pass unchanged (before pairing starts, or on an
+underrun) never set it. Firmware reads it as a sign that the taps have
+diverged or that the receive level is too high for adaptation.
+
+``STATUS.CLIP`` is new in release 1.2. In release 1.1, bit 4 reads as zero
+and ignores writes, like the other unlisted bits.
 
 When requests meet
 ------------------
@@ -169,6 +182,8 @@ stream traffic on one register or memory.
                                                 returning the word as written.
    ``CAPTURE.START`` during a capture           The capture starts again from sample 0.
    Sticky bit set against its clear             The bit stays set.
+   Clip in the cycle of its clear               ``STATUS.CLIP`` stays set. A clip one cycle later sets it again
+                                                after the clear.
    ===========================================  ==================================================================
 
 Resets

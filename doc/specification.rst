@@ -168,7 +168,9 @@ entries in front of the subtractor.
    cycle *r* with *r* >= *q0* + ``G`` (``ALIGN.GAP``). Receive samples
    before it pass unchanged and take nothing from the queue.
 4. From then on, every receive sample takes the oldest queued estimate and
-   the residual is ``sat_16(x - e)``.
+   the residual is ``sat_16(x - e)``, for I and Q alike. A residual part
+   that saturates (*x* - *e* above 32767 or below -32768) sets
+   ``STATUS.CLIP`` (release 1.2).
 5. A receive sample that finds the queue empty passes unchanged and sets
    ``STATUS.UNDERRUN``. The late estimate is queued when it arrives and is
    taken by the next receive sample, so the pairing slips by one sample

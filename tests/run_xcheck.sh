@@ -14,16 +14,18 @@ for tool in iverilog vvp python3; do
 done
 
 # Take the RTL list from the design description
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+design=${XCHECK_DESIGN:-design.json}
+benches=${XCHECK_TB:-tb}
+files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design")
 if [ -z "$files" ]; then
-  echo "run_xcheck: FAIL, no RTL files in design.json"
+  echo "run_xcheck: FAIL, no RTL files in $design"
   exit 1
 fi
 
 # Compile with the macro models and the clock gate model
 echo "run_xcheck: compiling $(echo $files | wc -w) RTL files with Icarus Verilog"
-if ! iverilog -g2012 -o "$out/xcheck.vvp" -s txlc_xcheck_tb tb/models/*.sv tb/txlc_icg_model.sv \
-    $files tb/txlc_xcheck_tb.sv > "$out/compile.log" 2>&1; then
+if ! iverilog -g2012 -o "$out/xcheck.vvp" -s txlc_xcheck_tb "$benches"/models/*.sv "$benches"/txlc_icg_model.sv \
+    $files "$benches"/txlc_xcheck_tb.sv > "$out/compile.log" 2>&1; then
   head -20 "$out/compile.log"
   echo "run_xcheck: FAIL, the compile stopped (log in $out/compile.log)"
   exit 1
