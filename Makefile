@@ -25,6 +25,24 @@ ORFS_LATE = $(ORFS) CORNERS="$(LATE_CORNERS)"
 
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# Release 1.2: release 1.1's RTL, model, bench and cases with the clip flag
+# patched in, in a copy under build/, and the ECO on release 1.1's database
+ECO_SRC := build/eco/src
+ECO_WORK := $(CURDIR)/build/eco/flow
+ECO_RESULTS := $(ECO_WORK)/results/asap7/txlc/base
+ECO_LOGS := $(ECO_WORK)/logs/asap7/txlc/base
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+# The ECO's detailed route gives its result at one thread count only, so the
+# count is pinned whatever THREADS says
+ECO_THREADS := 6
+ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(ECO_WORK) \
+	NUM_CORES=$(ECO_THREADS) \
+	DONT_USE_CELLS="$(DONT_USE)" \
+	VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_RTL))"
+ORFS_ECO_LATE = $(ORFS_ECO) CORNERS="$(LATE_CORNERS)"
+
 SYNTH_INPUTS := $(RTL) constraints/func.sdc
 FLOORPLAN_INPUTS := flow/floorplan_size.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pin_order.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/scan_stitch.tcl flow/place_repair.tcl
@@ -53,7 +71,7 @@ define stage
 endef
 
 .PHONY: all synth floorplan gp place cts grt route eco final signoff views checks check-floorplan check-vt \
-	check-overflow check-clock check-cells early ci ci-function ci-flow clean-flow eco-src eco-synth eco-patch eco-repair eco-final \
+	check-overflow check-clock check-cells early ci ci-function ci-flow clean-flow eco-src eco-synth eco-patch eco-grt eco-repair eco-final \
 	views-release-1.1 views-release-1.2 view-set FORCE
 
 all: final
@@ -161,20 +179,19 @@ SIGNOFF_CHECKS := \
 	"openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_clock.tcl" \
 	"$(PYTHON) scripts/check_cells.py $(RESULTS)/6_final.odb"
 
-ECO_LOGS := $(ECO_WORK)/logs/asap7/txlc/base
 ECO_SIGNOFF_CHECKS := \
 	"signoff run signoff/txlc_eco.toml $(SIGNOFF_ARGS)" \
 	"$(PYTHON) scripts/scan_shift.py $(ECO_RESULTS)/6_final.v --work build/eco/dft/scan_shift" \
 	"XCHECK_DESIGN=eco/design.json XCHECK_TB=$(ECO_SRC)/tb XCHECK_OUT=build/eco/xcheck sh tests/run_xcheck.sh" \
 	"$(PYTHON) scripts/check_vt_share.py $(ECO_RESULTS)/6_final.odb" \
-	"$(PYTHON) scripts/check_floorplan.py $(ECO_RESULTS)/6_final.odb" \
+	"$(PYTHON) scripts/check_floorplan.py $(ECO_RESULTS)/6_final.odb --floorplan $(RESULTS)/2_floorplan.odb" \
 	"$(PYTHON) scripts/check_overflow.py $(ECO_LOGS)/5_3_eco_grt.log" \
 	"CHECK_CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
 		openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_clock.tcl" \
 	"$(PYTHON) scripts/check_cells.py $(ECO_RESULTS)/6_final.odb"
 
 # Release 1.1 first, then the ECO on its database (release 1.2)
-signoff: $(WORK)/final.stamp $(ECO_WORK)/final.stamp $(ECO_WORK)/synth.stamp
+signoff: $(WORK)/final.stamp $(ECO_WORK)/final.stamp $(ECO_WORK)/grt.stamp $(ECO_WORK)/synth.stamp
 	@failed=0; total=0; \
 	for command in $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_CHECKS); do \
 		echo "== $$command"; \
@@ -184,9 +201,6 @@ signoff: $(WORK)/final.stamp $(ECO_WORK)/final.stamp $(ECO_WORK)/synth.stamp
 	echo "signoff: $$failed of $$total failed"; \
 	[ $$failed -eq 0 ]
 
-# Release 1.2 sources: release 1.1's RTL, model, bench and cases with the
-# clip flag patched in, in a copy under build/
-ECO_SRC := build/eco/src
 
 eco-src: FORCE
 	rm -rf $(ECO_SRC)
@@ -197,18 +211,10 @@ eco-src: FORCE
 
 # Synthesis of the patched RTL, which the ECO's equivalence check takes as
 # its reference
-ECO_WORK := $(CURDIR)/build/eco/flow
-ECO_RESULTS := $(ECO_WORK)/results/asap7/txlc/base
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
-ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(ECO_WORK) \
-	NUM_CORES=$(THREADS) \
-	DONT_USE_CELLS="$(DONT_USE)" \
-	VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_RTL))"
 
 eco-synth: $(ECO_WORK)/synth.stamp
 eco-patch: $(ECO_WORK)/patch.stamp
+eco-grt: $(ECO_WORK)/grt.stamp
 eco-repair: $(ECO_WORK)/repair.stamp
 eco-final: $(ECO_WORK)/final.stamp
 
@@ -233,19 +239,24 @@ $(ECO_LOGIC)/clip_cells.tcl: eco/clip_logic.sv eco/clip_cells.py
 # cells, then the routed repair stage and the final stage of the flow. Clock
 # nets must keep their wires but for the nets that the patch reroutes, and
 # every other net that the router moved is listed in 5_5_moved_nets.txt.
-ORFS_ECO_LATE = $(ORFS_ECO) CORNERS="$(LATE_CORNERS)"
-ECO_PATCH_INPUTS := eco/clip_eco.tcl flow/eco_route.tcl eco/clip_logic.sv eco/clip_cells.py eco/grt_check.tcl
+ECO_PATCH_INPUTS := eco/clip_eco.tcl flow/eco_route.tcl eco/clip_logic.sv eco/clip_cells.py
 
 $(ECO_WORK)/patch.stamp: $(WORK)/final.stamp $(ECO_LOGIC)/clip_cells.tcl FORCE
 	$(call stage,patch,$(ECO_RESULTS)/5_3_fillcell.odb,--section "Detailed route and fill" --text "$(ECO_ABC)" \
 		$(ECO_PATCH_INPUTS) $(ECO_LOGIC)/clip_cells.tcl $(WORK)/final.stamp,\
-		mkdir -p $(ECO_RESULTS) $(ECO_WORK)/logs/asap7/txlc/base && \
+		mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && \
 		cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_0_release.odb && cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_0_release.sdc && \
 		rm -f $(ECO_RESULTS)/5_3_fillcell.odb && \
 		$(ORFS_ECO_LATE) run RUN_SCRIPT=$(CURDIR)/eco/clip_eco.tcl RUN_LOG_NAME_STEM=5_3_eco_patch ECO_CELLS=$(ECO_LOGIC)/clip_cells.tcl && \
-		[ -f $(ECO_RESULTS)/5_3_fillcell.odb ] && cp $(ECO_RESULTS)/5_0_release.sdc $(ECO_RESULTS)/5_1_grt.sdc && \
+		[ -f $(ECO_RESULTS)/5_3_fillcell.odb ] && cp $(ECO_RESULTS)/5_0_release.sdc $(ECO_RESULTS)/5_1_grt.sdc,\
+		$(ECO_WORK))
+
+# A fresh global route of the patched placement, for the overflow check
+$(ECO_WORK)/grt.stamp: $(ECO_WORK)/patch.stamp FORCE
+	$(call stage,grt,$(ECO_LOGS)/5_3_eco_grt.log,eco/grt_check.tcl $(ECO_WORK)/patch.stamp,\
 		GRT_CHECK_ODB=$(ECO_RESULTS)/5_3_fillcell.odb openroad -no_init -no_splash -exit -threads $(THREADS) \
-			eco/grt_check.tcl > $(ECO_WORK)/logs/asap7/txlc/base/5_3_eco_grt.log,\
+			eco/grt_check.tcl > $(ECO_LOGS)/5_3_eco_grt.log.tmp && \
+		mv $(ECO_LOGS)/5_3_eco_grt.log.tmp $(ECO_LOGS)/5_3_eco_grt.log,\
 		$(ECO_WORK))
 
 # The routed repair swaps clock cells only where skew misses the clock
@@ -262,14 +273,14 @@ $(ECO_WORK)/repair.stamp: $(ECO_WORK)/patch.stamp FORCE
 		cat $(ECO_RESULTS)/5_3_eco_nets.txt $(ECO_RESULTS)/5_4_eco_nets.txt > $(ECO_RESULTS)/5_5_expected.txt && \
 		WIRES_BEFORE=$(ECO_RESULTS)/5_0_release.odb WIRES_AFTER=$(ECO_RESULTS)/5_route.odb \
 		WIRES_EXPECTED=$(ECO_RESULTS)/5_5_expected.txt \
-		openroad -no_init -no_splash -exit -threads $(THREADS) scripts/compare_wires.tcl > $(ECO_WORK)/logs/asap7/txlc/base/5_5_moved_nets.log; \
-		sed -n 's/^UNEXPECTED: //p' $(ECO_WORK)/logs/asap7/txlc/base/5_5_moved_nets.log > $(ECO_RESULTS)/5_5_moved_nets.txt; \
-		tail -4 $(ECO_WORK)/logs/asap7/txlc/base/5_5_moved_nets.log; \
-		grep -q '^compare_wires: [0-9]* nets' $(ECO_WORK)/logs/asap7/txlc/base/5_5_moved_nets.log && \
+		openroad -no_init -no_splash -exit -threads $(THREADS) scripts/compare_wires.tcl > $(ECO_LOGS)/5_5_moved_nets.log; \
+		sed -n 's/^UNEXPECTED: //p' $(ECO_LOGS)/5_5_moved_nets.log > $(ECO_RESULTS)/5_5_moved_nets.txt; \
+		tail -4 $(ECO_LOGS)/5_5_moved_nets.log; \
+		grep -q '^compare_wires: [0-9]* nets' $(ECO_LOGS)/5_5_moved_nets.log && \
 		WIRES_BEFORE=$(ECO_RESULTS)/5_0_release.odb WIRES_AFTER=$(ECO_RESULTS)/5_route.odb \
 		WIRES_EXPECTED=$(ECO_RESULTS)/5_5_clock_expected.txt \
-		openroad -no_init -no_splash -exit -threads $(THREADS) scripts/compare_wires.tcl > $(ECO_WORK)/logs/asap7/txlc/base/5_5_clock_wires.log; \
-		status=$$?; tail -4 $(ECO_WORK)/logs/asap7/txlc/base/5_5_clock_wires.log; [ $$status -eq 0 ],\
+		openroad -no_init -no_splash -exit -threads $(THREADS) scripts/compare_wires.tcl > $(ECO_LOGS)/5_5_clock_wires.log; \
+		status=$$?; tail -4 $(ECO_LOGS)/5_5_clock_wires.log; [ $$status -eq 0 ],\
 		$(ECO_WORK))
 
 $(ECO_WORK)/final.stamp: $(ECO_WORK)/repair.stamp FORCE

@@ -21,6 +21,16 @@ describes the unfenced placement that the flow builds instead of lane
 zones, and the clock tree section the designed trunk and the SRAM clock
 branch with its lead.
 
+DR23 to DR30 come from the review of release 1.2's change, the sticky
+``STATUS.CLIP`` bit, and of its ECO plan: the changed sections of the
+interface and specification, the RTL patch, the patch logic on release
+1.1's register outputs (``eco/clip_logic.sv``) and the scripts that place
+and route it (``eco/clip_eco.tcl``). The review proved the patch logic
+equal to the patched RTL for every register next state and output of the
+canceller and the registers, by a SAT proof with the registers as free
+inputs, and checked on release 1.1's database that every tapped register
+is a scan flip-flop whose D is true and whose QN is inverted.
+
 .. list-table:: Findings
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -140,3 +150,43 @@ branch with its lead.
      - minor
      - The specification gives the M6 straps and the tracks they leave (about 1,150 of 1,330), of which the trunk takes 5 a wire.
      - global route of runs R5 and R6 (no overflow)
+   * - DR23
+     - The saturation case of release 1.1 clips paired residuals (x = 32767 with e = -14203, x = 0 with e = -32768) and reads STATUS as 0x100, so the patched RTL returns 0x110 and the bench fails. No case set, cleared or raced the new bit.
+     - serious
+     - The release 1.2 patch carries the model, the case generator and the bench with the RTL. Clips at both ends in I and Q, exact full scale, the clear, a clear in the clip's own cycle, pass-through samples, a core reset in traffic and a STATUS read in the first cycle after each reset are tested.
+     - bench runs ``saturation``, ``status``, ``core_reset`` and ``reg_reset`` on the patched RTL, which fail on release 1.1's RTL
+   * - DR24
+     - The STATUS bits are in scan chain 3, so the new flip-flop makes that chain 604 long with its output not inverted, and the integration notes' scan table no longer holds.
+     - minor
+     - The integration notes give the chains of release 1.2.
+     - ``scripts/scan_shift.py`` on release 1.2's netlist
+   * - DR25
+     - The ``[frozen]`` exception ``u_regs.sticky[4]*`` reads ``[4]`` as a character class and does not match the new flip-flop's name.
+     - minor
+     - The exception is ``u_regs.sticky*4*``, which matches only the new bit.
+     - ``frozen`` check of the ECO's sign-off run
+   * - DR26
+     - The routed repair stage swaps clock cells while skew is 25 ps or more, and release 1.1 has 24.8 ps at FF, so one more sink can start swaps that change the frozen clock tree.
+     - minor
+     - The ECO runs the routed repair with the swap goal at the clock check's 30 ps limit.
+     - ``5_4_clock_balance.rpt`` of the ECO and the ``frozen`` clock_tree item
+   * - DR27
+     - The new flip-flop joins ``clknet_leaf_53_clock_trunk_tap_1_out``, which already clocks 24 flip-flops, and the whole leaf and the scan enable branch on its pins are routed again.
+     - minor
+     - None in the design. The leaf's slew and the flip-flops' arrivals are checked on the routed ECO.
+     - sign-off ``clocks``, ``scripts/check_clock.tcl`` on release 1.2
+   * - DR28
+     - The patch adds about 100 um of wire to the request synchronizer's output, taps the core reset root and the 16 address holds, and the routed repair mends only setup and hold.
+     - minor
+     - None in the design. The ECO reports slew, capacitance and fanout misses of the placed patch before routing.
+     - sign-off ``electrical`` and ``slack`` on release 1.2
+   * - DR29
+     - The new scan links (sticky bit 3 to the new flip-flop and on to ``coef_active_delay[0]``) are short and on one leaf, so shift hold at FF can miss.
+     - minor
+     - None in the design. Release 1.1's links on that leaf have no hold buffer and pass.
+     - routed timing of the ECO's repair stage, sign-off ``slack``
+   * - DR30
+     - The interface named only two cases in which a receive sample passes without setting CLIP, gave its visibility at the pins, where it cannot be seen, and left the order of a clip and a core reset in one cycle to the general rule.
+     - minor
+     - The interface lists every pass-through case (ENABLE low, before pairing, underrun, after an overflow), gives the visibility as a STATUS read, and states that the reset wins.
+     - bench run ``status`` (pass-through group)

@@ -69,6 +69,14 @@ every arc.
    ``txlc_shift_ss.sdc``, ``txlc_shift_ff.sdc``        stand-alone scan shift constraints, one corner each
    ==================================================  ===============================================================
 
+``make views`` writes release 1.1's views to ``build/views/`` and release
+1.2's to ``build/eco/views/``. Release 1.2 changed the routed block by an
+ECO that kept every pin, the pin order and the outline, and its
+``txlc.lef`` and ``txlc_pins.csv`` are equal to release 1.1's byte for
+byte (checked by ``make views``). A top that holds release 1.1 keeps its
+floorplan, LEF and pin placement, and takes release 1.2's Liberty pairs,
+netlist, SPEF, GDS and stand-alone SDC in place of 1.1's.
+
 Read each corner's models as a pair, after the standard-cell libraries of
 that corner: the plain model with ``read_liberty -max`` and the ``_early``
 model with ``read_liberty -min``. ``write_timing_model`` builds every
@@ -227,15 +235,20 @@ lockup latch (``DLLx1`` on ``reg_clk``). No chain ends on a
 synchronizer's first stage, and the reset synchronizers stay out of the
 chains, bypassed by ``test_mode``.
 
-.. table:: Scan chains of run R6 (``scripts/scan_shift.py`` on the final netlist)
+.. table:: Scan chains of release 1.2 (``scripts/scan_shift.py`` on the final netlist of run R15)
 
    =======  =================================  =============  ================================
    Chain    Flip-flops                         Output         First and last element
    =======  =================================  =============  ================================
    0        604 (79 on ``reg_clk``, a latch)   not inverted   ``u_reg_port.reg_rdata[18]``,
                                                               ``g_lane[1].u_lane.iq_high[14]``
-   1 to 7   603 each                           inverted       by location, see the run record
+   3        604                                not inverted   by location, see the run record
+   1, 2,    603 each                           inverted       by location, see the run record
+   4 to 7
    =======  =================================  =============  ================================
 
-Shift a chain for as many cycles as it has flip-flops (604 for chain 0)
-before its first bit appears at ``scan_out[i]``.
+Release 1.2's STATUS bit 4 is the one flip-flop added to chain 3, after
+STATUS bit 3. In release 1.1 chain 3 has 603 flip-flops and an inverted
+output, like chains 1 and 2. Shift a chain for as many cycles as it has
+flip-flops (604 for chains 0 and 3 of release 1.2) before its first bit
+appears at ``scan_out[i]``.

@@ -143,11 +143,14 @@ the write that clears it stays set.
 ``STATUS.CLIP`` is set when the subtraction of an estimate from a receive
 sample leaves the 16-bit range in I or in Q, so that the residual part was
 limited to 32767 or -32768. A difference of exactly 32767 or -32768 is not
-a clip. The bit is set at the clock edge that loads the clipped residual,
-so it reads high from the cycle in which that residual is on ``res_data``.
-Receive samples that pass unchanged (before pairing starts, or on an
-underrun) never set it. Firmware reads it as a sign that the taps have
-diverged or that the receive level is too high for adaptation.
+a clip. The bit is set at the clock edge that loads the clipped residual
+into the ``res_data`` register. A STATUS read that the core performs in
+that cycle or later returns it set. Receive samples that pass unchanged
+never set it: with ``CTRL.ENABLE`` low, before pairing starts, on an
+underrun, and after an overflow until pairing starts again. A core reset
+clears it even when a clip comes in the same cycle. Firmware reads it as a
+sign that the taps have diverged or that the receive level is too high for
+adaptation.
 
 ``STATUS.CLIP`` is new in release 1.2. In release 1.1, bit 4 reads as zero
 and ignores writes, like the other unlisted bits.

@@ -43,6 +43,16 @@ a report, a review or a failing test. Commit 014b5d8 changed it for DR12 to
 DR14 of the design review (reset pipelines, queue start and overflow,
 capture alignment).
 
+Release 1.2 adds ``STATUS.CLIP`` after hand-off, as a change to release
+1.1's routed block that keeps its pins, pin order and outline. Its RTL,
+model and bench change is ``eco/clip.patch``, which ``make eco-src``
+applies to a copy of release 1.1's sources, so that ``rtl/`` stays release
+1.1's. The layout change is an ECO on release 1.1's final database
+(``eco/clip_eco.tcl``): 117 gates and one flip-flop, described in
+``eco/clip_logic.sv``, that read release 1.1's register outputs. The new
+flip-flop joins the clock leaf of the other STATUS bits, so that leaf
+clocks 25 flip-flops, and scan chain 3 grows to 604 flip-flops.
+
 The outline is frozen with the RTL: the die is 344.52 x 89.37 um
 (30,789.8 um\ :sup:`2`, run R3) and must stay within 30,800 um\ :sup:`2`.
 A change that needs a larger die makes a derivative block, not a new

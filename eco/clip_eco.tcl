@@ -74,9 +74,14 @@ set sibling [register "u_regs.sticky\\\[3\\\]"]
 utl::report "Found [dict size $taps] nets to tap."
 
 # Note the cells and guides, and open the incremental global route ahead of
-# the first change, so that the router sees every new pin
+# the first change, so that the router sees every new pin. The rerouted nets
+# are kept below M6 by closing M6 and M7 to the global route. The detailed
+# router reads the clock trunk's 160 nm wires on M6 and M7 back at the
+# default width, so a net routed beside them can break their spacing, and it
+# stops (DRT-0415) when the top routing layer is lowered on a routed block.
 set cells [eco_note_cells]
 set guides [eco_note_guides]
+set_global_routing_layer_adjustment M6-M7 1.0
 global_route -start_incremental
 remove_fillers
 
@@ -379,6 +384,7 @@ set rerouted [eco_reroute [eco_changed_cells $cells] $guides $arguments]
 if {![design_is_routed]} {
   error "Nets were left unrouted by the ECO route."
 }
+set_global_routing_layer_adjustment M6-M7 0.25
 
 # List the rerouted nets, and for the clock comparison every net that may
 # change but a clock net
