@@ -8,56 +8,81 @@ on four multiplier lanes (32 kernel terms), which it subtracts from the
 aligned receive stream. The block is hardened flat on ASAP7 at 1.0625 GHz
 with five SRAM macros, and the chip carries eight copies of it.
 
-![Routed TXLC, run R14](runs/routed.png)
+![Routed TXLC, run E11](runs/routed.png)
+
+## Releases
+
+| Version | Commit | Release run | What changed |
+|---|---|---|---|
+| 1.0 | ce1e413 | R10 | first hand-off; missed the 30 ps skew goal with 32.3 ps |
+| 1.1 | d5a4a1c | R14 | routed clock balance by threshold swaps (skew 23.9 ps), incremental routed repair |
+| 1.2 | see below | R15 | sticky ``STATUS.CLIP`` (bit 4), made as an ECO on release 1.1's routed block with pins, pin order and outline unchanged |
+
+Release 1.2's RTL, model and bench change is the patch `eco/clip.patch`,
+which `make eco-src` applies to a copy of the sources in `build/eco/src`,
+so that `rtl/`, `tb/`, `model/` and the flow scripts stay release 1.1's
+and `make` still rebuilds release 1.1's database. The ECO is a script on
+that database (`eco/clip_eco.tcl`), with its own sign-off configuration
+`signoff/txlc_eco.toml`, whose `[frozen]` table starts from release
+1.1's final database. `make signoff` builds release 1.1, then the ECO,
+and runs `signoff` and the project's own checks on both.
 
 ## Targets and results
 
-Release 1.1 is commit d5a4a1c, tagged `v1.1`. Its release run R14, `make
-signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build
-folder, gives **SIGNOFF PASS** (28 checks passed in both modes at SS, TT
-and FF), and `signoff run signoff/txlc.toml --release` on the same
-database gives SIGNOFF PASS with 29 checks, the locked limits and the
-record included. The project's own checks pass as well, the clock check
-included, so the block meets every target below. Release 1.0 (commit
-ce1e413, tag `v1.0`, run R10) missed the skew goal with 32.3 ps.
+Every target below was measured on release 1.2's database in run E11, the
+ECO as committed (runs/eco_clip.rst), on release 1.1's database built by
+`make` from commit 94fc6ba. Its sign-off run gave SIGNOFF PASS in every
+check but `record`, which needs the release run's figures (29 passed),
+and the project's own checks passed. The fakeram macros have only typical timing
+views, so every timing, power and drop figure is an estimate.
 
-Each figure below comes from run R14 (runs/final_r14.rst). The fakeram
-macros have only typical timing views, so every timing, power and drop
-figure is an estimate.
+| Target | Limit | Release 1.2 (E11) | Release 1.1 (R14) | Source |
+|---|---|---|---|---|
+| Setup at SS, func | WNS >= 0 | +33.3 ps | +32.8 ps | sign-off |
+| Hold at FF, func and shift | WNS >= 0 | +8.9 ps | +8.8 ps | sign-off |
+| Setup, shift at 10 ns | WNS >= 0 | +4,722 ps | +4,722 ps | sign-off |
+| Global route overflow | none | 0 (12.78%, fresh route of the ECO) | 0 (12.56%) | scripts/check_overflow.py |
+| Router and DRC markers | none | 0 and 0 | 0 and 0 | sign-off |
+| Static IR drop | <= 3% per rail | 0.97 / 1.28% (VDD / VSS) | 0.97 / 1.28% | sign-off |
+| Clock pin slew at TT | <= 60 ps | 43.4 ps | 43.3 ps | sign-off |
+| core_clk insertion at SS | < 300 ps | 292.7 ps | 291.9 ps | scripts/check_clock.tcl |
+| core_clk skew over flip-flops, SS / FF | < 30 ps | 23.6 / 25.2 ps | 23.9 / 24.8 ps | scripts/check_clock.tcl |
+| Throughput | <= 8 cycles per residual | 8.000 | 8.000 | bench `+test=workload` |
+| Receive in to residual out | <= 4 cycles | 2 | 2 | bench `+test=latency` |
+| Carrier in to estimate, D = 0 | <= 24 cycles | 22 | 22 | bench `+test=latency` |
+| Placed cells | about 52,000 (within 10%) | 54,838 | 54,720 | scripts/check_cells.py |
+| Die area | <= 30,800 um2 | 30,789.8 um2 | 30,789.8 um2 | sign-off |
+| Aspect ratio | 4:1 | 4.000 | 4.000 | sign-off |
+| SLVT share | <= 35% of cells | 20.1% | 20.1% | scripts/check_vt_share.py |
+| Power on the workload | none set | 49.2 mW | 49.2 mW | sign-off |
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Setup at SS, func | WNS >= 0 | +32.8 ps | sign-off |
-| Hold at FF, func and shift | WNS >= 0 | +8.8 ps | sign-off |
-| Setup, shift at 10 ns | WNS >= 0 | +4,722 ps | sign-off |
-| Global route overflow | none | 0 (12.56% used) | scripts/check_overflow.py |
-| Router and DRC markers | none | 0 and 0 | sign-off |
-| Static IR drop | <= 3% per rail | 1.28% (worst rail) | sign-off |
-| Clock pin slew at TT | <= 60 ps | 43.3 ps | sign-off |
-| core_clk insertion at SS | < 300 ps | 291.9 ps | scripts/check_clock.tcl |
-| core_clk skew over flip-flops, SS / FF | < 30 ps | 23.9 / 24.8 ps | scripts/check_clock.tcl |
-| Throughput | <= 8 cycles per residual | 8.000 | bench `+test=workload` |
-| Receive in to residual out | <= 4 cycles | 2 | bench `+test=latency` |
-| Carrier in to estimate, D = 0 | <= 24 cycles | 22 | bench `+test=latency` |
-| Placed cells | about 52,000 (within 10%) | 54,720 after routing (53,323 synthesized) | scripts/check_cells.py |
-| Die area | <= 30,800 um2 | 30,789.8 um2 | sign-off |
-| Starting utilization | 46% | 45.7% (outline frozen at R3) | run R3 |
-| Aspect ratio | 4:1 | 4.000 (340.2 x 85.05 um core) | sign-off |
-| SLVT share | <= 35% of cells | 20.1% | scripts/check_vt_share.py |
-| Power on the workload | none set | 49.2 mW | sign-off |
+| ECO target (goals of signoff/txlc_eco.toml) | Goal | E11 |
+|---|---|---|
+| Cells added | <= 130 | 118 |
+| Cells removed | 0 | 0 |
+| Cells moved | 0 | 0 |
+| Nets rerouted | <= 230 | 226 |
+| Clock nets changed | the new flip-flop's leaf only | the leaf only (359 of 360 unchanged) |
+| Other nets moved by the router | listed | 1 (`_019533_`, one track) |
 
 ## Status
 
-Release 1.1 keeps 1.0's placement and routing, which R14 repeated byte
-for byte up to the routed database, and changes the routed repair stage.
-The stage now extracts the block in a session of its own and balances
-both clocks on those parasitics by swapping clock cells between SLVT, LVT
-and RVT, which share one layout, so no wire moves (15 swaps in R14, skew
-32.3 to 23.9 ps at SS). When a setup or hold check misses, it repairs and
-routes again only the nets of the cells it changed, and it fails when
-any other wire differs from the routed database
-(scripts/compare_wires.tcl). runs/clock_trunk.rst and
-runs/routed_repair.rst record the work.
+Release 1.2 is release 1.1's block with 117 gates and one flip-flop
+added by an ECO (runs/eco_clip.rst). The new cells sit on free sites
+with no other net's metal above them, so the detailed route moved one
+other net by one track (`_019533_`) and no clock net but the leaf that
+the new flip-flop joined. The ECO's nets stay below M6, because the
+router reads the clock trunk's wide M6 and M7 wires at default width and
+placed one net too close to them in run E9. The cause of run E7's 100
+moved nets is found: five markers already on a trunk of run R11 made the
+router rip up everything around them, and no such marker is on release
+1.1's database.
+
+Release 1.1 keeps 1.0's placement and routing and balances both clocks
+in the routed repair stage by swapping clock cells between SLVT, LVT and
+RVT, which share one layout, so no wire moves (15 swaps in R14, skew 32.3
+to 23.9 ps at SS). runs/clock_trunk.rst and runs/routed_repair.rst record
+the work.
 
 Open items and known weaknesses:
 
@@ -73,11 +98,12 @@ Open items and known weaknesses:
   others). Building them in the trunk script (runs R11 to R13) moved the
   routing so that a `reg_clk` leaf reached 83.3 ps of clock pin slew, so
   the specification names the repair's buffers as the trunk built.
-- The repair branch of the routed repair stage keeps every other wire
-  only when the router clears its markers in its first iterations. In
-  run E7 (a forced repair of 9 cells) the router moved 100 other nets,
-  7 of them clock nets, and the stage failed on its wire comparison.
-  No release run needed a repair.
+- The routed repair and the ECO route keep another net's wire only as
+  long as the router needs none of its tracks. Nothing holds those wires
+  during the route. The stages list every other net that moved and fail
+  on a clock net outside their reroute. No release run needed a repair.
+- The new flip-flop's leaf clocks 25 flip-flops, one more than the tree
+  builder's clusters, at 43.4 ps of clock pin slew.
 
 The earlier results hold: the designed trunk on M6 and M7 with its legal
 wide rule, the SRAM clock branch with its lead (1,600 hold buffers
@@ -87,9 +113,15 @@ hand-off views whose timing models agree with flat timing within the
 check's 5 ps (runs/views.rst).
 
 The RTL at LANES = 4 was frozen at commit 0cd36d0, and commit 014b5d8
-changed it for findings DR12 to DR14 of the design review. The bench has
-twelve runs and passes on RTL and on both netlists, with mutants (30 of
-30, 20 of 20) and coverage (100% of lines, 99.4% of branches). Four more
+changed it for findings DR12 to DR14 of the design review. Release 1.2's
+patch adds the clip flag, and its review gave findings DR23 to DR30. The
+bench has twelve runs and passes on RTL and on both netlists of each
+release, with mutants (30 of 30, 20 of 20) and coverage (100% of lines,
+99.4% of branches; 99.4% on release 1.2's RTL). Release 1.2's bench fails in saturation,
+status, core_reset and reg_reset when it runs on release 1.1's RTL. The
+mutant draws `--seed 2` to `5` on release 1.2's RTL, run outside CI,
+placed three mutants in the new logic: two were caught and one was proved
+to change no output. Four more
 draws of mutants (`--seed 2` to `5`), run outside CI, leave three
 survivors that change no output at the pins: the chip enables of the
 capture carrier 1 memory and of the ring memory held high, and the clock
@@ -101,16 +133,17 @@ survivors.
 
 You need the tools of the ASAP7 flow as installed on the build machine:
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD,
-Verilator, Icarus Verilog, KLayout, Python 3, and the `signoff` command,
+Verilator, Icarus Verilog, KLayout, Python 3, `patch`, and the `signoff` command,
 which is the project's sign-off. Only a SIGNOFF PASS from `signoff` counts
 as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model test, four-state check, bench with mutants and coverage, flow through global placement, early sign-off, floorplan and Vt checks |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stages, each rerun when the content of its inputs changes; `eco` balances the clocks on the routed parasitics and repairs what they still miss |
-| `make signoff` | the whole flow, `signoff run signoff/txlc.toml` and the project's own checks (`SIGNOFF_ARGS=--record` records the figures) |
-| `make views` | the hand-off views from the final database: GDS, LEF, Liberty pairs at SS and FF for both modes, netlist, SPEF, stand-alone SDC for both modes, the pin order file, and their check |
+| `make ci` | the test command: model test, four-state check, bench with mutants and coverage, flow through global placement, early sign-off, floorplan and Vt checks, and release 1.2's patched model test and bench |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | release 1.1's flow stages, each rerun when the content of its inputs changes; `eco` balances the clocks on the routed parasitics and repairs what they still miss |
+| `make eco-src`, `eco-synth`, `eco-patch`, `eco-grt`, `eco-repair`, `eco-final` | release 1.2: the patched sources, their synthesis, the ECO on release 1.1's final database, its fresh global route check, the routed repair stage and the final stage, in `build/eco/` |
+| `make signoff` | both releases, `signoff run` on `signoff/txlc.toml` and `signoff/txlc_eco.toml`, and the project's own checks on both (`SIGNOFF_ARGS=--record` records the figures) |
+| `make views` | the hand-off views of both releases (`build/views/`, `build/eco/views/`): GDS, LEF, Liberty pairs at SS and FF for both modes, netlist, SPEF, stand-alone SDC for both modes, the pin order file, and their check; release 1.2's LEF and pin order must equal release 1.1's |
 
 Documents are in doc/: the specification, the interface, the design review
 and the integration notes. Run records are in runs/.
