@@ -144,30 +144,33 @@ Both enter on the west edge, ``core_clk`` at its middle. Inside the block
 trees, and the SRAM clock pins are clocked ahead of the flip-flops to
 cover the macros' hold.
 
-.. table:: Clock arrivals of run R14, routed (latest and median from ``scripts/check_clock.tcl`` without derates, mean from sign-off)
+.. table:: Clock arrivals of release 1.2 (run R15), routed (latest and median from ``scripts/check_clock.tcl`` without derates, mean from sign-off)
 
    ============  =======================  =======================  ============================
    Clock         Latest flip-flop, SS/FF  Median, SS/FF            Mean used by the port
                                                                    budgets, SS/TT/FF
    ============  =======================  =======================  ============================
-   ``core_clk``  291.9 / 197.8 ps         281.2 / 183.2 ps         276.6 / 213.9 / 180.2 ps
-   ``reg_clk``   275.1 / 177.9 ps         269.6 / 172.4 ps         266.4 / 204.4 / 170.3 ps
+   ``core_clk``  292.7 / 198.3 ps         281.7 / 183.6 ps         277.2 / 214.3 / 180.5 ps
+   ``reg_clk``   275.2 / 178.0 ps         269.7 / 172.5 ps         266.4 / 204.5 / 170.4 ps
    ============  =======================  =======================  ============================
 
-The ``core_clk`` flip-flops spread over 23.9 ps at SS and 24.8 ps at FF
-(goal 30 ps). Release 1.0 (run R10) spread over 32.3 and 31.1 ps, and
+The ``core_clk`` flip-flops spread over 23.6 ps at SS and 25.2 ps at FF
+(goal 30 ps). Release 1.1 (run R14) had 23.9 and 24.8 ps and a mean
+``core_clk`` arrival of 276.6 / 213.9 / 180.2 ps, 0.6 ps or less earlier
+than release 1.2's, because the ECO added one flip-flop to a leaf and
+rerouted it. Release 1.0 (run R10) spread over 32.3 and 31.1 ps, and
 its mean ``core_clk`` arrival was 271.8 / 211.1 / 178.7 ps, so a top
 balanced to 1.0's views sees the block's flip-flops about 5 ps later at
 SS with 1.1. The SRAM clock pins arrive 58 to 77 ps ahead of the
 flip-flops' median at SS and 39 to 49 ps at FF, on purpose, to cover the
-macros' hold. The block's internal hold margin at FF is +8.8 ps in both
-modes, from sign-off.
+macros' hold. The block's internal hold margin at FF is +8.9 ps in both
+modes in release 1.2 (+8.8 ps in 1.1), from sign-off.
 
 Treat the mean arrival in the table as the block's clock latency when you
 balance your tree: the port budgets below count from it, so your
 flip-flops that talk to the block must see their clock at the block's pin
 plus that latency. A copy inside a hierarchy can lose a few picoseconds
-of hold against the block timed alone, and the block leaves 8.8 ps at FF,
+of hold against the block timed alone, and the block leaves 8.9 ps at FF,
 so time the top flat with the block's netlist and SPEF, or keep that
 margin in your own paths.
 

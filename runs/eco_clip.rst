@@ -204,3 +204,7 @@ Not checked
   release 1.1's routed database that its first iteration does not, and
   whether R11's trunk markers were in real metal.
 - E8 and E10 went through no sign-off.
+- ``eco/clip_eco.tcl`` indexes the registers by their RTL names and would
+  take the last of two registers that share a name without a warning.
+  The review checked that each of the 99 tapped registers is a single
+  scan flip-flop of release 1.1, so the index is right for this ECO.

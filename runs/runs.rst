@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run is at LANES = 4 on 8 threads (E1 on 7), timed at SS (0.63 V, 100 C) with
+Every run is at LANES = 4 on 8 threads (E1 on 7, the ECO's stages of E9 to E11 and R15 on 6), timed at SS (0.63 V, 100 C) with
 5% derates, 10% on the fakeram macros and the specification's
 uncertainties. Timing before the clock tree uses ideal clocks and
 placement parasitics. The fakeram macros have only typical views, so all
@@ -271,10 +271,20 @@ timing figures are estimates.
      - 0 router, 0 judged
      - 6,983
      - 54,838
+   * - R15
+     - b5dbad4 (release 1.2)
+     - make signoff from a clean checkout, then --release on both configurations: SIGNOFF PASS in all four (28, 29; 29, 30 checks); repeats R14 for release 1.1 and E11 for the ECO byte for byte
+     - +33.3
+     - 0
+     - +8.9 ps at FF (func and shift)
+     - 0 (12.78%, fresh route)
+     - 0 router, 0 judged
+     - 6,983
+     - 54,838
 
 Runs marked "working tree" used RTL and scripts between two commits, while
 the RTL and flow were still being written; P3 is the first run of committed
-files. Records: ``eco_clip.rst`` (E8 to E11, release 1.2's ECO), ``final_r14.rst`` (R14, release 1.1), ``final_r10.rst`` (R10, release 1.0), ``clock_trunk.rst`` (T1 to T12, R5 to R9, T16, T20, R11 to R13), ``routed_repair.rst`` (E2 to E7), ``lane_zones.rst`` (T6, T13 to T15, T17 to T19),
+files. Records: ``final_r15.rst`` (R15, release 1.2), ``eco_clip.rst`` (E8 to E11, release 1.2's ECO), ``final_r14.rst`` (R14, release 1.1), ``final_r10.rst`` (R10, release 1.0), ``clock_trunk.rst`` (T1 to T12, R5 to R9, T16, T20, R11 to R13), ``routed_repair.rst`` (E2 to E7), ``lane_zones.rst`` (T6, T13 to T15, T17 to T19),
 ``views.rst``, ``mutant_draws.rst``, ``final_r3.rst`` (R3 and R4), ``clock_fixes.rst`` (B1 to B4 and E1),
 ``final_r2.rst`` (R2), ``clock_route.rst`` (R1), ``synthesis.rst`` (S1, S2, recipe and lane count) and
 ``placement.rst`` (P1 to P3). Cell counts and areas leave out the macros, taps and fill.

@@ -8,7 +8,7 @@ on four multiplier lanes (32 kernel terms), which it subtracts from the
 aligned receive stream. The block is hardened flat on ASAP7 at 1.0625 GHz
 with five SRAM macros, and the chip carries eight copies of it.
 
-![Routed TXLC, run E11](runs/routed.png)
+![Routed TXLC, release 1.2 (run E11, which R15 repeated)](runs/routed.png)
 
 ## Releases
 
@@ -16,7 +16,7 @@ with five SRAM macros, and the chip carries eight copies of it.
 |---|---|---|---|
 | 1.0 | ce1e413 | R10 | first hand-off; missed the 30 ps skew goal with 32.3 ps |
 | 1.1 | d5a4a1c | R14 | routed clock balance by threshold swaps (skew 23.9 ps), incremental routed repair |
-| 1.2 | see below | R15 | sticky ``STATUS.CLIP`` (bit 4), made as an ECO on release 1.1's routed block with pins, pin order and outline unchanged |
+| 1.2 | b5dbad4 | R15 | sticky `STATUS.CLIP` (bit 4), made as an ECO on release 1.1's routed block with pins, pin order and outline unchanged |
 
 Release 1.2's RTL, model and bench change is the patch `eco/clip.patch`,
 which `make eco-src` applies to a copy of the sources in `build/eco/src`,
@@ -29,19 +29,29 @@ and runs `signoff` and the project's own checks on both.
 
 ## Targets and results
 
-Every target below was measured on release 1.2's database in run E11, the
-ECO as committed (runs/eco_clip.rst), on release 1.1's database built by
-`make` from commit 94fc6ba. Its sign-off run gave SIGNOFF PASS in every
-check but `record`, which needs the release run's figures (29 passed),
-and the project's own checks passed. The fakeram macros have only typical timing
-views, so every timing, power and drop figure is an estimate.
+Release 1.2 is commit b5dbad4. Its release run R15, `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder,
+rebuilt release 1.1's database byte for byte (equal to R14's) and then
+the ECO, and gave **SIGNOFF PASS** on both configurations: `txlc` (release
+1.1) with 28 checks and `txlc-eco` (release 1.2) with 29, the frozen
+table and the ECO's goals included. `signoff run --release` on each gave
+SIGNOFF PASS as well (29 and 30 checks, the locked limits and the record
+included), and every own check passed
+(`signoff: 0 of 16 failed`). `make views` wrote both releases' views, and
+release 1.2's LEF and pin order file are equal to release 1.1's byte for
+byte.
 
-| Target | Limit | Release 1.2 (E11) | Release 1.1 (R14) | Source |
+Each figure below comes from run R15 (runs/final_r15.rst); the ECO's
+stages repeated the development run E11 exactly (runs/eco_clip.rst).
+The fakeram macros have only typical timing views, so every timing, power
+and drop figure is an estimate.
+
+| Target | Limit | Release 1.2 (R15) | Release 1.1 (R14, repeated by R15) | Source |
 |---|---|---|---|---|
 | Setup at SS, func | WNS >= 0 | +33.3 ps | +32.8 ps | sign-off |
 | Hold at FF, func and shift | WNS >= 0 | +8.9 ps | +8.8 ps | sign-off |
 | Setup, shift at 10 ns | WNS >= 0 | +4,722 ps | +4,722 ps | sign-off |
-| Global route overflow | none | 0 (12.78%, fresh route of the ECO) | 0 (12.56%) | scripts/check_overflow.py |
+| Global route overflow | none | 0 (12.78%, fresh route of the ECO's placement) | 0 (12.56%) | scripts/check_overflow.py |
 | Router and DRC markers | none | 0 and 0 | 0 and 0 | sign-off |
 | Static IR drop | <= 3% per rail | 0.97 / 1.28% (VDD / VSS) | 0.97 / 1.28% | sign-off |
 | Clock pin slew at TT | <= 60 ps | 43.4 ps | 43.3 ps | sign-off |
@@ -56,7 +66,7 @@ views, so every timing, power and drop figure is an estimate.
 | SLVT share | <= 35% of cells | 20.1% | 20.1% | scripts/check_vt_share.py |
 | Power on the workload | none set | 49.2 mW | 49.2 mW | sign-off |
 
-| ECO target (goals of signoff/txlc_eco.toml) | Goal | E11 |
+| ECO target (goals of signoff/txlc_eco.toml) | Goal | R15 |
 |---|---|---|
 | Cells added | <= 130 | 118 |
 | Cells removed | 0 | 0 |
