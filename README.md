@@ -113,7 +113,8 @@ Open items and known weaknesses:
   during the route. The stages list every other net that moved and fail
   on a clock net outside their reroute. No release run needed a repair.
 - The new flip-flop's leaf clocks 25 flip-flops, one more than the tree
-  builder's clusters, at 43.4 ps of clock pin slew.
+  builder's clusters. The block's worst clock pin slew stays 43.4 ps at
+  TT, on the lockup latch.
 
 The earlier results hold: the designed trunk on M6 and M7 with its legal
 wide rule, the SRAM clock branch with its lead (1,600 hold buffers
