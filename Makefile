@@ -25,24 +25,6 @@ ORFS_LATE = $(ORFS) CORNERS="$(LATE_CORNERS)"
 
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# Release 1.2: release 1.1's RTL, model, bench and cases with the clip flag
-# patched in, in a copy under build/, and the ECO on release 1.1's database
-ECO_SRC := build/eco/src
-ECO_WORK := $(CURDIR)/build/eco/flow
-ECO_RESULTS := $(ECO_WORK)/results/asap7/txlc/base
-ECO_LOGS := $(ECO_WORK)/logs/asap7/txlc/base
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
-# The ECO's detailed route gives its result at one thread count only, so the
-# count is pinned whatever THREADS says
-ECO_THREADS := 6
-ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(ECO_WORK) \
-	NUM_CORES=$(ECO_THREADS) \
-	DONT_USE_CELLS="$(DONT_USE)" \
-	VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_RTL))"
-ORFS_ECO_LATE = $(ORFS_ECO) CORNERS="$(LATE_CORNERS)"
-
 SYNTH_INPUTS := $(RTL) constraints/func.sdc
 FLOORPLAN_INPUTS := flow/floorplan_size.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pin_order.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/scan_stitch.tcl flow/place_repair.tcl
@@ -71,8 +53,8 @@ define stage
 endef
 
 .PHONY: all synth floorplan gp place cts grt route eco final signoff views checks check-floorplan check-vt \
-	check-overflow check-clock check-cells early ci ci-function ci-flow clean-flow eco-src eco-synth eco-patch eco-grt eco-repair eco-final \
-	views-release-1.1 views-release-1.2 view-set FORCE
+	check-overflow check-clock check-cells early ci ci-function ci-flow clean-flow \
+	view-set FORCE
 
 all: final
 
@@ -179,21 +161,9 @@ SIGNOFF_CHECKS := \
 	"openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_clock.tcl" \
 	"$(PYTHON) scripts/check_cells.py $(RESULTS)/6_final.odb"
 
-ECO_SIGNOFF_CHECKS := \
-	"signoff run signoff/txlc_eco.toml $(SIGNOFF_ARGS)" \
-	"$(PYTHON) scripts/scan_shift.py $(ECO_RESULTS)/6_final.v --work build/eco/dft/scan_shift" \
-	"XCHECK_DESIGN=eco/design.json XCHECK_TB=$(ECO_SRC)/tb XCHECK_OUT=build/eco/xcheck sh tests/run_xcheck.sh" \
-	"$(PYTHON) scripts/check_vt_share.py $(ECO_RESULTS)/6_final.odb" \
-	"$(PYTHON) scripts/check_floorplan.py $(ECO_RESULTS)/6_final.odb --floorplan $(RESULTS)/2_floorplan.odb" \
-	"$(PYTHON) scripts/check_overflow.py $(ECO_LOGS)/5_3_eco_grt.log" \
-	"CHECK_CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
-		openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_clock.tcl" \
-	"$(PYTHON) scripts/check_cells.py $(ECO_RESULTS)/6_final.odb"
-
-# Release 1.1 first, then the ECO on its database (release 1.2)
-signoff: $(WORK)/final.stamp $(ECO_WORK)/final.stamp $(ECO_WORK)/grt.stamp $(ECO_WORK)/synth.stamp
+signoff: $(WORK)/final.stamp
 	@failed=0; total=0; \
-	for command in $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_CHECKS); do \
+	for command in $(SIGNOFF_CHECKS); do \
 		echo "== $$command"; \
 		total=$$((total + 1)); \
 		sh -c "$$command" || { failed=$$((failed + 1)); echo "FAIL: $$command"; }; \
@@ -201,92 +171,6 @@ signoff: $(WORK)/final.stamp $(ECO_WORK)/final.stamp $(ECO_WORK)/grt.stamp $(ECO
 	echo "signoff: $$failed of $$total failed"; \
 	[ $$failed -eq 0 ]
 
-
-eco-src: FORCE
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model tests $(ECO_SRC)/
-	patch -s -d $(ECO_SRC) -p1 < eco/clip.patch
-	cd $(ECO_SRC) && $(PYTHON) tests/gen_cases.py --out tests/cases
-
-# Synthesis of the patched RTL, which the ECO's equivalence check takes as
-# its reference
-
-eco-synth: $(ECO_WORK)/synth.stamp
-eco-patch: $(ECO_WORK)/patch.stamp
-eco-grt: $(ECO_WORK)/grt.stamp
-eco-repair: $(ECO_WORK)/repair.stamp
-eco-final: $(ECO_WORK)/final.stamp
-
-$(ECO_WORK)/synth.stamp: eco-src
-	$(call stage,synth,$(ECO_RESULTS)/1_synth.odb,--section "TXLC flow settings" --section Design --section Synthesis \
-		--text "$(DONT_USE)" --text "$(RTL)" $(ECO_RTL) constraints/func.sdc,\
-		$(ORFS_ECO) clean_synth && $(ORFS_ECO) synth,$(ECO_WORK))
-
-# The patch logic, mapped at the slow corner to LVT cells as synthesis maps
-ECO_LOGIC := $(CURDIR)/build/eco/logic
-ECO_LIBS := $(foreach group,AO_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122 OA_LVT_SS_nldm_211120 SIMPLE_LVT_SS_nldm_211120,\
-	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group).lib.gz)
-ECO_ABC := abc $(foreach lib,$(ECO_LIBS),-liberty $(lib)) -D 941 -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7*
-
-$(ECO_LOGIC)/clip_cells.tcl: eco/clip_logic.sv eco/clip_cells.py
-	mkdir -p $(ECO_LOGIC)
-	cd $(ECO_LOGIC) && TMPDIR=/tmp yosys -q -l clip_logic.log -p "read_slang $(CURDIR)/eco/clip_logic.sv --top txlc_clip_logic; \
-		synth -top txlc_clip_logic -flatten; $(ECO_ABC); opt_clean -purge; stat; write_json clip_logic.json"
-	$(PYTHON) eco/clip_cells.py $(ECO_LOGIC)/clip_logic.json --out $@
-
-# The ECO on release 1.1's final database: patch, place and route the new
-# cells, then the routed repair stage and the final stage of the flow. Clock
-# nets must keep their wires but for the nets that the patch reroutes, and
-# every other net that the router moved is listed in 5_5_moved_nets.txt.
-ECO_PATCH_INPUTS := eco/clip_eco.tcl flow/eco_route.tcl eco/clip_logic.sv eco/clip_cells.py
-
-$(ECO_WORK)/patch.stamp: $(WORK)/final.stamp $(ECO_LOGIC)/clip_cells.tcl FORCE
-	$(call stage,patch,$(ECO_RESULTS)/5_3_fillcell.odb,--section "Detailed route and fill" --text "$(ECO_ABC)" \
-		$(ECO_PATCH_INPUTS) $(ECO_LOGIC)/clip_cells.tcl $(WORK)/final.stamp,\
-		mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && \
-		cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_0_release.odb && cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_0_release.sdc && \
-		rm -f $(ECO_RESULTS)/5_3_fillcell.odb && \
-		$(ORFS_ECO_LATE) run RUN_SCRIPT=$(CURDIR)/eco/clip_eco.tcl RUN_LOG_NAME_STEM=5_3_eco_patch ECO_CELLS=$(ECO_LOGIC)/clip_cells.tcl && \
-		[ -f $(ECO_RESULTS)/5_3_fillcell.odb ] && cp $(ECO_RESULTS)/5_0_release.sdc $(ECO_RESULTS)/5_1_grt.sdc,\
-		$(ECO_WORK))
-
-# A fresh global route of the patched placement, for the overflow check
-$(ECO_WORK)/grt.stamp: $(ECO_WORK)/patch.stamp FORCE
-	$(call stage,grt,$(ECO_LOGS)/5_3_eco_grt.log,eco/grt_check.tcl $(ECO_WORK)/patch.stamp,\
-		GRT_CHECK_ODB=$(ECO_RESULTS)/5_3_fillcell.odb openroad -no_init -no_splash -exit -threads $(THREADS) \
-			eco/grt_check.tcl > $(ECO_LOGS)/5_3_eco_grt.log.tmp && \
-		mv $(ECO_LOGS)/5_3_eco_grt.log.tmp $(ECO_LOGS)/5_3_eco_grt.log,\
-		$(ECO_WORK))
-
-# The routed repair swaps clock cells only where skew misses the clock
-# check's 30 ps, since any swap changes the frozen clock tree.
-ECO_SKEW_GOAL := 30
-
-$(ECO_WORK)/repair.stamp: $(ECO_WORK)/patch.stamp FORCE
-	$(call stage,repair,$(ECO_RESULTS)/5_route.odb,--section "Routed repair" --text "$(ECO_SKEW_GOAL)" \
-		$(ECO_INPUTS) $(ECO_WORK)/patch.stamp,\
-		rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_4_eco_nets.txt && \
-		$(ORFS_ECO_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_CLOCK_SKEW_GOAL=$(ECO_SKEW_GOAL) && \
-		[ -f $(ECO_RESULTS)/5_route.odb ] && cp $(ECO_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_route.sdc && \
-		cat $(ECO_RESULTS)/5_3_eco_signal_nets.txt $(ECO_RESULTS)/5_4_eco_nets.txt > $(ECO_RESULTS)/5_5_clock_expected.txt && \
-		cat $(ECO_RESULTS)/5_3_eco_nets.txt $(ECO_RESULTS)/5_4_eco_nets.txt > $(ECO_RESULTS)/5_5_expected.txt && \
-		WIRES_BEFORE=$(ECO_RESULTS)/5_0_release.odb WIRES_AFTER=$(ECO_RESULTS)/5_route.odb \
-		WIRES_EXPECTED=$(ECO_RESULTS)/5_5_expected.txt \
-		openroad -no_init -no_splash -exit -threads $(THREADS) scripts/compare_wires.tcl > $(ECO_LOGS)/5_5_moved_nets.log; \
-		sed -n 's/^UNEXPECTED: //p' $(ECO_LOGS)/5_5_moved_nets.log > $(ECO_RESULTS)/5_5_moved_nets.txt; \
-		tail -4 $(ECO_LOGS)/5_5_moved_nets.log; \
-		grep -q '^compare_wires: [0-9]* nets' $(ECO_LOGS)/5_5_moved_nets.log && \
-		WIRES_BEFORE=$(ECO_RESULTS)/5_0_release.odb WIRES_AFTER=$(ECO_RESULTS)/5_route.odb \
-		WIRES_EXPECTED=$(ECO_RESULTS)/5_5_clock_expected.txt \
-		openroad -no_init -no_splash -exit -threads $(THREADS) scripts/compare_wires.tcl > $(ECO_LOGS)/5_5_clock_wires.log; \
-		status=$$?; tail -4 $(ECO_LOGS)/5_5_clock_wires.log; [ $$status -eq 0 ],\
-		$(ECO_WORK))
-
-$(ECO_WORK)/final.stamp: $(ECO_WORK)/repair.stamp FORCE
-	$(call stage,final,$(ECO_RESULTS)/6_final.gds,--section Final $(FINAL_INPUTS) $(ECO_WORK)/repair.stamp,\
-		$(ORFS_ECO_LATE) clean_finish && $(ORFS_ECO_LATE) do-finish && $(ORFS_ECO_LATE) do-gds,\
-		$(ECO_WORK))
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(WORK)/*.stamp $(WORK)/*.hash
@@ -300,9 +184,6 @@ ci-function:
 	sh tests/run_xcheck.sh
 	$(PYTHON) scripts/gen_pin_order.py --check flow/pin_order.tcl
 	signoff run signoff/txlc.toml --only lock,design,bench,mutants,coverage --out build/ci/function -j 6
-	$(MAKE) --no-print-directory eco-src
-	cd $(ECO_SRC) && $(PYTHON) tests/test_model.py
-	signoff run signoff/txlc_eco.toml --only lock,design,bench --out build/ci/eco-function -j 6
 
 ci-flow: $(WORK)/gp.stamp
 	signoff run signoff/txlc.toml --early $(RESULTS)/3_3_place_gp.odb --out build/ci/early
@@ -314,21 +195,16 @@ ci-flow: $(WORK)/gp.stamp
 # write_timing_model builds clock-to-output from the late paths only.
 # VIEW_RESULTS can name a copy of a final database, which is then used as it is
 # and never rebuilt.
-# make views writes release 1.1's views to build/views and release 1.2's to
-# build/eco/views, whose LEF and pin order must equal release 1.1's.
 VIEW_RESULTS ?= $(RESULTS)
 VIEWS ?= $(CURDIR)/build/views
 
-views: views-release-1.1 views-release-1.2
-
-views-release-1.1: $(WORK)/final.stamp
-	$(MAKE) --no-print-directory view-set VIEW_RESULTS=$(RESULTS) VIEWS=$(CURDIR)/build/views
-
-views-release-1.2: $(ECO_WORK)/final.stamp views-release-1.1
-	$(MAKE) --no-print-directory view-set VIEW_RESULTS=$(ECO_RESULTS) VIEWS=$(CURDIR)/build/eco/views
-	cmp build/views/txlc.lef build/eco/views/txlc.lef
-	cmp build/views/txlc_pins.csv build/eco/views/txlc_pins.csv
-	@echo "views: release 1.2's LEF and pin order equal release 1.1's"
+# The LEF and pin order must equal release 1.2's, whose hashes
+# flow/frozen_views.sha256 holds (written by sha256sum in that release's view
+# folder), so the top keeps its abstract and pin placement.
+views: $(WORK)/final.stamp
+	$(MAKE) --no-print-directory view-set
+	cd $(VIEWS) && sha256sum --check --strict $(CURDIR)/flow/frozen_views.sha256
+	@echo "views: LEF and pin order equal release 1.2's"
 
 view-set:
 	rm -rf $(VIEWS)/work $(VIEWS)/txlc*

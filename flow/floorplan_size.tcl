@@ -21,19 +21,23 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Size the core at 46% and 4:1, with no fewer rows than the capture macros need
+# Report the area rule: 46% at 4:1, with no fewer rows than the capture
+# macros need
 set row_height 0.27
 set site_width 0.054
 set min_rows 312
 set area_height [expr {sqrt(($cell_area + $macro_area) / 0.46 / 4.0)}]
-set rows [expr {max($min_rows, int(ceil($area_height / $row_height)))}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {round(4.0 * $core_height / $site_width) * $site_width}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-
+set area_rows [expr {max($min_rows, int(ceil($area_height / $row_height)))}]
 utl::report "Standard cells [format %.1f $cell_area] um2 with $flops flip-flops at scan size"
 utl::report "Macros [format %.1f $macro_area] um2"
-utl::report "Area rule height [format %.2f $area_height] um, rows $rows"
+utl::report "Area rule height [format %.2f $area_height] um, rows $area_rows"
+
+# Keep the outline frozen at RTL freeze (release 1.1's area rule: 315 rows,
+# 340.20 um), so the LEF and pin placement stay those that the top holds
+set rows 315
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {6300 * $site_width}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 utl::report "Core [format %.2f $core_width] x [format %.2f $core_height] um, starting utilization [format %.1f $utilization]%"
 
 # Leave a margin for the pins outside the power grid, on the row and M4 track grids

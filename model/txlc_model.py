@@ -30,7 +30,8 @@ MISMATCH = 1 << 0
 EARLY = 1 << 1
 OVERFLOW = 1 << 2
 UNDERRUN = 1 << 3
-STICKY = MISMATCH | EARLY | OVERFLOW | UNDERRUN
+CLIP = 1 << 4
+STICKY = MISMATCH | EARLY | OVERFLOW | UNDERRUN | CLIP
 PAIRING = 1 << 8
 BUSY = 1 << 9
 DONE = 1 << 10
@@ -114,6 +115,13 @@ def residual(rx, estimate):
     x_i, x_q = split_iq(rx)
     e_i, e_q = split_iq(estimate)
     return join_iq(sat(x_i - e_i, 16), sat(x_q - e_q, 16))
+
+
+def clips(rx, estimate):
+    """True when the residual saturates in I or in Q."""
+    x_i, x_q = split_iq(rx)
+    e_i, e_q = split_iq(estimate)
+    return sat(x_i - e_i, 16) != x_i - e_i or sat(x_q - e_q, 16) != x_q - e_q
 
 
 def coefficient_word(lane_values, lanes=LANES):
@@ -373,7 +381,10 @@ class Segment:
                     self.pairing_spans.append([cycle, None, None])
                 if pairing and queue:
                     number = queue.pop(0)
-                    self.results[cycle] = (residual(data, self.estimates[number][1]), number)
+                    estimate = self.estimates[number][1]
+                    self.results[cycle] = (residual(data, estimate), number)
+                    if clips(data, estimate):
+                        self.events.append((cycle, CLIP))
                 elif pairing:
                     # The late estimate stays queued for the next receive sample
                     self.events.append((cycle, UNDERRUN))
@@ -454,13 +465,16 @@ class Segment:
         def when(write):
             return write.visible if order is None else min(write.visible, cycle)
         value = 0
-        clears = [(when(w), w.data) for w in self.by_addr.get(ADDR_STATUS, ()) if done_by(w)]
+
+        # An event survives unless a later clear of its bit came by the read
+        last_clear = {}
+        for write in self.by_addr.get(ADDR_STATUS, ()):
+            if done_by(write) and when(write) <= cycle:
+                for bit in (MISMATCH, EARLY, OVERFLOW, UNDERRUN, CLIP):
+                    if write.data & bit:
+                        last_clear[bit] = max(last_clear.get(bit, when(write)), when(write))
         for event_cycle, bit in self.events:
-            if event_cycle >= cycle:
-                continue
-            cleared = any(event_cycle < clear_cycle <= cycle and data & bit
-                          for clear_cycle, data in clears)
-            if not cleared:
+            if event_cycle < cycle and last_clear.get(bit, event_cycle) <= event_cycle:
                 value |= bit
         for start, stop, closing in self.pairing_spans:
             if closing is not None:

@@ -91,6 +91,7 @@ module txlc #(
   logic                       pairing;
   logic                       overflow;
   logic                       underrun;
+  logic                       clip;
   logic                       busy;
   logic                       done;
 
@@ -181,6 +182,7 @@ module txlc #(
     .early                (early),
     .overflow             (overflow),
     .underrun             (underrun),
+    .clip                 (clip),
     .pairing              (pairing),
     .busy                 (busy),
     .done                 (done),
@@ -317,7 +319,8 @@ module txlc #(
     .res_data       (res_data),
     .pairing        (pairing),
     .overflow       (overflow),
-    .underrun       (underrun)
+    .underrun       (underrun),
+    .clip           (clip)
   );
 
   // Capture

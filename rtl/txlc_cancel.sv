@@ -13,7 +13,8 @@ module txlc_cancel (
   output logic [31:0] res_data,
   output logic        pairing,
   output logic        overflow,
-  output logic        underrun
+  output logic        underrun,
+  output logic        clip
 );
 
   logic        rx_valid_input;
@@ -44,6 +45,14 @@ module txlc_cancel (
     return 16'(difference);
   endfunction
 
+  // Flag a subtraction that the saturation limits
+  function automatic logic saturates(input logic signed [15:0] sample,
+                                     input logic signed [15:0] estimate_part);
+    logic signed [16:0] difference;
+    difference = 17'(sample) - 17'(estimate_part);
+    return difference > 17'sd32767 || difference < -17'sd32768;
+  endfunction
+
   // Register the receive samples at the south pins
   always_ff @(posedge clock) begin
     if (reset)
@@ -68,6 +77,10 @@ module txlc_cancel (
   assign remaining = queue_count - {1'b0, pop};
   assign use_estimate = pair_now && queue_count != 2'd0;
   assign underrun = rx_valid_input && pair_now && queue_count == 2'd0;
+
+  // Clip when a paired receive sample saturates in I or in Q
+  assign clip = pop && (saturates(rx_data_input[31:16], queue_head[31:16]) ||
+                        saturates(rx_data_input[15:0], queue_head[15:0]));
 
   // Overflow one cycle after the third estimate is queued, unless the receive
   // sample at the pins in the estimate's own cycle takes from the queue. That

@@ -36,6 +36,7 @@ module txlc_regs #(
   input  logic                       early,
   input  logic                       overflow,
   input  logic                       underrun,
+  input  logic                       clip,
   input  logic                       pairing,
   input  logic                       busy,
   input  logic                       done,
@@ -61,8 +62,8 @@ module txlc_regs #(
   logic        access_done;
   logic        register_write;
   logic        is_prune;
-  logic [3:0]  sticky;
-  logic [3:0]  status_clear;
+  logic [4:0]  sticky;
+  logic [4:0]  status_clear;
   logic [31:0] register_value;
   logic [31:0] read_value;
 
@@ -146,13 +147,13 @@ module txlc_regs #(
   end
 
   // Keep sticky status bits until written with 1
-  assign status_clear = (register_write && address_hold == ADDRESS_STATUS) ? wdata_hold[3:0] : 4'd0;
+  assign status_clear = (register_write && address_hold == ADDRESS_STATUS) ? wdata_hold[4:0] : 5'd0;
 
   always_ff @(posedge clock) begin
     if (reset)
-      sticky <= 4'd0;
+      sticky <= 5'd0;
     else
-      sticky <= (sticky & ~status_clear) | {underrun, overflow, early, mismatch};
+      sticky <= (sticky & ~status_clear) | {clip, underrun, overflow, early, mismatch};
   end
 
   // Strobe the capture, table and staging writes
@@ -179,7 +180,7 @@ module txlc_regs #(
     if (address_hold == ADDRESS_ALIGN)
       register_value = {12'd0, gap, 8'd0, delay};
     if (address_hold == ADDRESS_STATUS)
-      register_value = {21'd0, done, busy, pairing, 4'd0, sticky};
+      register_value = {21'd0, done, busy, pairing, 3'd0, sticky};
     for (int l = 0; l < LANES; l++) begin
       if (address_hold == ADDRESS_COEF_STAGE + 16'(l))
         register_value = {8'd0, stage[l]};

@@ -9,3 +9,9 @@ patience = 3
 synth = "build/flow/results/asap7/txlc/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/txlc/base/6_final.odb"
 gds = "build/flow/results/asap7/txlc/base/6_final.gds"
+
+# Release 1.3's own target: power on the workload, against release 1.2's
+# 49.2 mW with every SRAM clocked in every cycle
+[[goal]]
+figure = "power_mw"
+max = 40.0

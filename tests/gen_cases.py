@@ -36,6 +36,11 @@ OFFSET_LAST = 16
 STORE_FIRST = 1
 STORE_LAST = 8
 
+# Cycles from a STATUS clear's window to the clip that it races, and the
+# alignments of reg_clk to the traffic tried at each
+RACE_OFFSETS = range(3, 12)
+RACE_SHIFTS = 6
+
 # rx flags, with the probe latency in bits 15:8 and in bits 23:16 the
 # number of the write in traffic whose old or new value the residual shows
 OPTIONAL = 1 << 0
@@ -65,6 +70,7 @@ CANDIDATE = 1 << 8
 SAME_READ = 1 << 9
 FIRST_READ = 1 << 10
 LAST_READ = 1 << 11
+TARGET = 1 << 12
 
 # header flags
 HEADER_WORKLOAD = 1 << 0
@@ -352,6 +358,9 @@ class Case:
         self.outcomes_from = {}
         self.alternative_words = {}
         segments = self._segments()
+        for access in self.all_accesses:
+            if getattr(access, "in_reset", False):
+                self._hold_for_release(access, segments)
         clones = []
         for access in self.all_accesses:
             access.zero_staging = False
@@ -375,6 +384,16 @@ class Case:
                     if segments[index][1] <= cycle < start:
                         rx.flags |= IGNORED
                         rx.expected = rx.alternate = rx.data
+
+    def _hold_for_release(self, access, segments):
+        """An access whose request reaches the core while it is held in
+        reset is performed in the first cycle out of reset."""
+        for (_, stop), (following, _) in zip(segments, segments[1:]):
+            asserted = stop - 1
+            if asserted + 3 <= access.r_range[0] and access.r_range[1] + VISIBLE_LAST < following:
+                access.visible = (following, following + VISIBLE_LAST)
+                return
+        raise ValueError("%s: access 0x%04x does not wait out a core reset" % (self.name, access.addr))
 
     def _resolve_segment(self, start, stop):
         for addr, (word, other_word) in self.outcomes_from.get(start, {}).items():
@@ -493,6 +512,9 @@ class Case:
             reads = getattr(write, "outcome_reads", None)
             if not reads or not start <= write.visible[0] < stop:
                 continue
+            if write.addr == m.ADDR_STATUS:
+                self._resolve_race(start, stop, write, reads)
+                continue
             by_first = {}
             for cycle in range(write.visible[0], write.visible[1] + 1):
                 first = next((n for n, (c, _, _) in enumerate(base.taken) if c >= cycle - start), None)
@@ -514,6 +536,43 @@ class Case:
                 read.candidates = [values[index] for _, _, values in write.outcomes]
             for check in getattr(write, "outcome_checks", []):
                 check(write, base)
+
+    def _resolve_race(self, start, stop, write, reads):
+        """Values of the reads after a STATUS clear, one outcome for each
+        distinct result over the clear's window.  The outcome of a clear
+        in the cycle of the event that it races must be its own."""
+        phase, event = write.race
+        race = phase.base + event.cycle
+        by_cycle = {}
+        outcomes = []
+
+        # A STATUS write changes nothing but STATUS, so one model run serves
+        # every cycle of the window
+        end = min(stop, max(read.visible[1] for read in reads) + 1)
+        model = self._model(start, end, None)
+        clear = [w for w in model.writes if getattr(w, "access", None) is write][0]
+        for cycle in range(write.visible[0], write.visible[1] + 1):
+            clear.visible = cycle - start
+            values = []
+            for read in reads:
+                low, high = read.visible
+                value = model.read(read.addr, low - start, read.order)
+                if value != model.read(read.addr, high - start, read.order):
+                    raise ValueError("%s: read of 0x%04x is not stable in its window"
+                                     % (self.name, read.addr))
+                values.append(value)
+            by_cycle[cycle] = tuple(values)
+            if by_cycle[cycle] not in outcomes:
+                outcomes.append(by_cycle[cycle])
+        if race not in by_cycle:
+            raise ValueError("%s: cycle %d of the raced event is outside the clear's window %s"
+                             % (self.name, race, write.visible))
+        if [cycle for cycle, values in by_cycle.items() if values == by_cycle[race]] != [race]:
+            raise ValueError("%s: a clear in cycle %d has no outcome of its own" % (self.name, race))
+        write.outcomes = outcomes
+        write.target = outcomes.index(by_cycle[race])
+        for index, read in enumerate(reads):
+            read.candidates = [values[index] for values in outcomes]
 
     def _check_reads(self, start, stop, base, other, varied):
         for access in self.all_accesses:
@@ -570,6 +629,8 @@ class Case:
                             flags |= FIRST_READ
                         if access is reads[-1] and number == len(candidates) - 1:
                             flags |= LAST_READ
+                        if number == getattr(access.outcome_of, "target", None):
+                            flags |= TARGET
                         out.append("W %x %x %x %x %04x %08x %08x %08x %08x %x" % (
                             flags, low, high, access.we, access.addr, access.data,
                             value, value, 0xFFFFFFFF, number))
@@ -615,6 +676,52 @@ def stream(case, carriers, receive_delay, delay, first_rx=-6, flags=0,
             continue
         items.append(case.rx(cycle, case.sample(rx_amplitude), flags, index=index))
     return items
+
+
+def constant_estimate(case, coefficient_set, data1, data2):
+    """Estimate once every history entry holds the same carrier pair."""
+    words = []
+    for phase in range(m.PHASES):
+        lanes = case.words[8 * coefficient_set + phase]
+        words.append(m.coefficient_word([m.stage_value(i, q) for i, q in lanes], case.lanes))
+    history = [(m.square(data1), m.conjugate(data2))] * m.HISTORY
+    prune = [[(0, 0)] * case.lanes for _ in range(m.PHASES)]
+    return m.split_iq(m.sweep(history, prune, words, case.lanes))
+
+
+def constant_block(case, data1, data2, receive, start=40):
+    """One carrier pair every 8 cycles, each with its receive sample 30
+    cycles later."""
+    items = []
+    for slot, data in enumerate(receive):
+        case.car(start + 8 * slot, data1, data2)
+        items.append(case.rx(start + 8 * slot + 30, data))
+    return items
+
+
+def full_scale(estimate, beyond=0):
+    """Receive part whose difference from an estimate part is the end of
+    the 16-bit range on the side that the estimate's sign leaves room for,
+    or that end and one LSB more."""
+    value = estimate - 32768 - beyond if estimate > 0 else estimate + 32767 + beyond
+    if not -32768 <= value <= 32767:
+        raise ValueError("estimate part %d leaves no room for full scale" % estimate)
+    return value
+
+
+def clipping(estimate):
+    """Full-scale receive sample that clips against an estimate."""
+    for value in (m.join_iq(32767, -32768), m.join_iq(-32768, 32767)):
+        if m.clips(value, m.join_iq(*estimate)):
+            return value
+    raise ValueError("estimate %s clips no full-scale sample" % (estimate,))
+
+
+def drive_full_scale(items):
+    """Full-scale receive samples of alternating sign, which clip against
+    most estimates."""
+    for number, rx in enumerate(items):
+        rx.data = m.join_iq(32767, -32768) if number % 2 else m.join_iq(-32768, 32767)
 
 
 def check_own_estimates(case, items, offset=0):
@@ -852,9 +959,59 @@ def case_saturation(lanes):
                          m.join_iq(pick(extremes), pick(extremes)))
             case.rx(cycle + 30, pick(receive) if slot % 3 else case.sample(32767))
     case.phase(idle=24)
+    case.read(m.ADDR_STATUS).want = m.CLIP | m.PAIRING
+    case.write(m.ADDR_STATUS, m.CLIP)
     case.read(m.ADDR_STATUS).want = m.PAIRING
-    case.checks = [lambda: report_saturation(case)]
+
+    # Fill the history with one carrier pair, so that every estimate is the
+    # same, then take the residual to full scale exactly and one LSB past
+    # it.  The second pair negates the estimate for the other ends.
+    data1 = m.join_iq(20000, 3000)
+    probes = []
+    for data2 in (m.join_iq(15000, 2000), m.join_iq(-15000, -2000)):
+        e_i, e_q = constant_estimate(case, 3, data1, data2)
+        case.phase()
+        constant_block(case, data1, data2, [0] * 34)
+        case.phase(idle=24)
+        case.read(m.ADDR_STATUS).want = m.PAIRING
+
+        # Exact full scale in I, then in Q, sets nothing
+        case.phase()
+        exact = [m.join_iq(full_scale(e_i), e_q), m.join_iq(e_i, full_scale(e_q))]
+        items = constant_block(case, data1, data2, exact)
+        probes += [(items[0], "I", 0), (items[1], "Q", 0)]
+        case.phase(idle=24)
+        case.read(m.ADDR_STATUS).want = m.PAIRING
+
+        # One LSB past full scale in I, then in Q
+        for part, receive in (("I", m.join_iq(full_scale(e_i, 1), e_q)),
+                              ("Q", m.join_iq(e_i, full_scale(e_q, 1)))):
+            case.phase()
+            items = constant_block(case, data1, data2, [receive])
+            probes.append((items[0], part, 1))
+            case.phase(idle=24)
+            case.read(m.ADDR_STATUS).want = m.CLIP | m.PAIRING
+            case.write(m.ADDR_STATUS, m.CLIP)
+            case.read(m.ADDR_STATUS).want = m.PAIRING
+    case.checks = [lambda: report_saturation(case), lambda: check_full_scale(probes)]
     return case
+
+
+def check_full_scale(probes):
+    """Each probe pairs and ends exactly at full scale, every part at both
+    ends, with and without the clip."""
+    ends = set()
+    for rx, part, beyond in probes:
+        if rx.number is None:
+            raise ValueError("saturation: full-scale probe at %d not paired" % rx.cycle)
+        i, q = m.split_iq(rx.expected)
+        value, other = (i, q) if part == "I" else (q, i)
+        if value not in (32767, -32768) or other != 0:
+            raise ValueError("saturation: probe at %d gives residual %08x" % (rx.cycle, rx.expected))
+        ends.add((part, value, beyond))
+    if len(ends) != 8:
+        raise ValueError("saturation: full-scale probes reach only %s" % sorted(ends))
+    print("gen_cases: saturation: residuals at both ends of I and Q, exact and one LSB past")
 
 
 def report_saturation(case):
@@ -1039,6 +1196,88 @@ def case_status(lanes):
     case.read(m.ADDR_STATUS).want = m.PAIRING
     case.write(m.ADDR_CTRL, 0)
     case.read(m.ADDR_STATUS).want = 0
+
+    # CLIP from one paired receive sample, against the estimate of a history
+    # that holds one carrier pair.  Only a write of 1 to bit 4 clears it.
+    data1 = m.join_iq(-12000, 9000)
+    data2 = m.join_iq(7000, 11000)
+    estimate = constant_estimate(case, 0, data1, data2)
+    level = m.join_iq(*estimate)
+    case.write(m.ADDR_ALIGN, 4 << 16)
+    case.write(m.ADDR_CTRL, 1)
+    case.phase()
+    constant_block(case, data1, data2, [0] * 34)
+    case.phase(idle=24)
+    case.read(m.ADDR_STATUS).want = m.PAIRING
+    case.phase()
+    constant_block(case, data1, data2, [level, clipping(estimate), level])
+    case.phase(idle=24)
+    case.read(m.ADDR_STATUS).want = m.CLIP | m.PAIRING
+    case.write(m.ADDR_STATUS, 0)
+    case.read(m.ADDR_STATUS).want = m.CLIP | m.PAIRING
+    case.write(m.ADDR_STATUS, m.STICKY & ~m.CLIP)
+    case.read(m.ADDR_STATUS).want = m.CLIP | m.PAIRING
+    case.write(m.ADDR_STATUS, m.CLIP)
+    case.read(m.ADDR_STATUS).want = m.PAIRING
+
+    # Clears stepped across a clip.  MISMATCH is set in every cycle up to
+    # the clip and EARLY in every cycle before it, so the read after the
+    # clear tells a clear in the clip's own cycle from one before or after.
+    # Each step runs at six alignments of reg_clk to the traffic, one core
+    # cycle apart, so that wherever the clear falls in its window some
+    # trial puts the clip in the same cycle.
+    clip_cycle = 38 + 8 * 4
+    receive = [level] * 11
+    receive[4] = clipping(estimate)
+    for offset in RACE_OFFSETS:
+        for shift in range(RACE_SHIFTS):
+            case.phase(idle=48 + shift)
+            for cycle in range(8, clip_cycle):
+                case.car(cycle, data1, data2, valid1=1, valid2=0)
+            case.car(clip_cycle, 0, 0, valid1=0, valid2=1)
+            for slot in (8, 9, 10):
+                case.car(8 + 8 * slot, data1, data2)
+            items = [case.rx(38 + 8 * slot, data) for slot, data in enumerate(receive)]
+            clear = case.write(m.ADDR_STATUS, m.MISMATCH | m.EARLY | m.CLIP,
+                               window=clip_cycle - offset)
+            clear.race = (case.current, items[4])
+            case.phase(idle=24)
+            read = case.read(m.ADDR_STATUS)
+            read.outcome_of = clear
+            clear.outcome_reads = [read]
+            case.write(m.ADDR_STATUS, m.STICKY)
+            case.read(m.ADDR_STATUS).want = m.PAIRING
+
+    # Receive samples that pass unchanged never clip: while pairing waits
+    # out G with the first estimate queued, while pairing is off, and on an
+    # underrun after the carriers stop
+    case.write(m.ADDR_CTRL, 0)
+    case.write(m.ADDR_ALIGN, 15 << 16)
+    case.write(m.ADDR_CTRL, 1)
+    case.phase()
+    case.rx(4, level)
+    case.car(8, data1, data2)
+    for cycle in (32, 36, 40):
+        case.rx(cycle, clipping(estimate))
+    case.rx(46, level)
+    case.phase(idle=24)
+    case.read(m.ADDR_STATUS).want = m.PAIRING
+    case.write(m.ADDR_CTRL, 0)
+    case.write(m.ADDR_ALIGN, 4 << 16)
+    case.phase()
+    constant_block(case, data1, data2, [clipping(estimate)] * 3)
+    case.phase(idle=24)
+    case.read(m.ADDR_STATUS).want = 0
+    case.write(m.ADDR_CTRL, 1)
+    case.phase()
+    constant_block(case, data1, data2, [level] * 4)
+    for slot in range(4, 7):
+        case.rx(40 + 8 * slot + 30, clipping(estimate))
+    case.phase(idle=24)
+    case.read(m.ADDR_STATUS).want = m.UNDERRUN | m.PAIRING
+    case.write(m.ADDR_CTRL, 0)
+    case.write(m.ADDR_STATUS, m.UNDERRUN)
+    case.read(m.ADDR_STATUS).want = 0
     return case
 
 
@@ -1166,6 +1405,30 @@ def case_core_reset(lanes):
     eight_cycle_block(case, 40, 30)
     case.phase(idle=24)
     case.read(m.ADDR_STATUS).want = m.PAIRING
+    case.write(m.ADDR_CTRL, 0)
+
+    # CLIP set in traffic and cleared by a long core reset in mid-traffic.
+    # A STATUS read requested during the reset is performed in the first
+    # cycle out of it, and pairing after the reset sets CLIP again.
+    case.write(m.ADDR_ALIGN, 0 | 4 << 16)
+    case.write(m.ADDR_CTRL, 1)
+    case.phase()
+    items = eight_cycle_block(case, 40, 30)
+    drive_full_scale(items[8:])
+    case.read(m.ADDR_STATUS, window=16 + 8 * 20).want = m.CLIP | m.PAIRING
+    reset_cycle = 16 + 8 * 30 + 3
+    case.core_reset(reset_cycle, length=24)
+    held = case.read(m.ADDR_STATUS, window=reset_cycle + 4, flags=SLOW, arg=40)
+    held.in_reset = True
+    held.want = 0
+    case.phase()
+    case.write(m.ADDR_ALIGN, 0 | 4 << 16)
+    case.write(m.ADDR_CTRL, 1)
+    case.phase()
+    items = eight_cycle_block(case, 12, 30)
+    drive_full_scale(items[6:])
+    case.phase(idle=24)
+    case.read(m.ADDR_STATUS).want = m.CLIP | m.PAIRING
     case.write(m.ADDR_CTRL, 0)
 
     # Core reset stepped across a read and a write of ALIGN
@@ -1318,18 +1581,20 @@ def case_reg_reset(lanes):
     coef_write = case.write(m.ADDR_COEF_WRITE, 7, flags=SLOW | ALT_OK)
     coef_write.arg = 12
     case.phase(idle=24)
-    eight_cycle_block(case, 30, 30)
+    items = eight_cycle_block(case, 30, 30)
+    drive_full_scale(items[20:24])
     case.phase(idle=24)
-    case.read(m.ADDR_STATUS).want = m.PAIRING
+    case.read(m.ADDR_STATUS).want = m.CLIP | m.PAIRING
 
-    # Register reset after a capture start has been performed
+    # Register reset after a capture start has been performed.  CLIP stays
+    # set through it.
     case.phase()
     case.write(m.ADDR_CAPTURE, 1, flags=REG_RESET, arg=2 | 3 << 8, window=20)
-    case.read(m.ADDR_STATUS, flags=AFTER_RELEASE).want = m.BUSY | m.PAIRING
+    case.read(m.ADDR_STATUS, flags=AFTER_RELEASE).want = m.CLIP | m.BUSY | m.PAIRING
     carriers = cadence(1040, 0.6, start=40)
     stream(case, carriers, 27, 0, first_rx=0)
     case.phase(idle=24)
-    case.read(m.ADDR_STATUS).want = m.DONE | m.PAIRING
+    case.read(m.ADDR_STATUS).want = m.CLIP | m.DONE | m.PAIRING
     for k in (0, 1, 2, 3, 1023):
         case.read(m.ADDR_CAP_CAR1 + k)
         case.read(m.ADDR_CAP_RES + k)

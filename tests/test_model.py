@@ -72,6 +72,54 @@ def test_residual():
     check("residual", m.residual(m.join_iq(2000, 3000), m.join_iq(1024, -1024)), m.join_iq(976, 4024))
 
 
+def test_clip():
+    # A difference of 32768 or -32769 clips, one of 32767 or -32768 does not
+    check("clip I above full scale", m.clips(m.join_iq(32767, 0), m.join_iq(-1, 0)), True)
+    check("clip I below full scale", m.clips(m.join_iq(-32768, 0), m.join_iq(1, 0)), True)
+    check("clip Q above full scale", m.clips(m.join_iq(0, 32767), m.join_iq(0, -1)), True)
+    check("clip Q below full scale", m.clips(m.join_iq(0, -32768), m.join_iq(0, 1)), True)
+    check("I at +32767 exactly", m.clips(m.join_iq(30000, 5), m.join_iq(-2767, 5)), False)
+    check("I at -32768 exactly", m.clips(m.join_iq(-32767, 5), m.join_iq(1, 5)), False)
+    check("Q at +32767 exactly", m.clips(m.join_iq(-9, 32767), m.join_iq(-9, 0)), False)
+    check("Q at -32768 exactly", m.clips(m.join_iq(7, -30000), m.join_iq(7, 2768)), False)
+
+
+def clip_segment(rxs, writes=()):
+    """Every carrier sample gives the estimate (1024, -1024), and the
+    receive sample at 20 starts the wait, so those at 26 and later pair."""
+    coef = {phase: m.coefficient_word([m.stage_value(16, 0)] * m.LANES) for phase in range(8)}
+    cars = [(16 * k, 1, 1, m.join_iq(16384, 0), m.join_iq(16384, 16384)) for k in range(4)]
+    writes = [m.Write(m.ADDR_ALIGN, 4 << 16, 0), m.Write(m.ADDR_CTRL, 1, 0)] + list(writes)
+    return m.Segment(cars, [(20, 0)] + rxs, writes, coef, {})
+
+
+def test_clip_status():
+    # Exact full scale at 26, clips at 42 (I low) and 58 (Q high)
+    rxs = [(26, m.join_iq(-31744, 31743)), (42, m.join_iq(-31745, 0)), (58, m.join_iq(0, 31744))]
+    segment = clip_segment(rxs)
+    check("residual at full scale", segment.residual_at(26), (m.join_iq(-32768, 32767), 0))
+    check("full scale does not clip", segment.status(40), m.PAIRING)
+    check("residual clipped in I", segment.residual_at(42), (m.join_iq(-32768, 1024), 1))
+    check("clip in I sets CLIP", segment.status(43), m.CLIP | m.PAIRING)
+    check("residual clipped in Q", segment.residual_at(58), (m.join_iq(-1024, 32767), 2))
+
+    # Writes of 1 to the other bits leave it, a write of 1 to bit 4 clears it
+    segment = clip_segment(rxs[:2], [m.Write(m.ADDR_STATUS, m.STICKY & ~m.CLIP, 50),
+                                     m.Write(m.ADDR_STATUS, m.CLIP, 60)])
+    check("other bits leave CLIP", segment.status(55), m.CLIP | m.PAIRING)
+    check("write of 1 clears CLIP", segment.status(65), m.PAIRING)
+
+    # A clip in the cycle of the clear survives it, one a cycle earlier not
+    segment = clip_segment(rxs[:3], [m.Write(m.ADDR_STATUS, m.CLIP, 58)])
+    check("clip in the cycle of its clear", segment.status(70), m.CLIP | m.PAIRING)
+    segment = clip_segment(rxs[:3], [m.Write(m.ADDR_STATUS, m.CLIP, 59)])
+    check("clip a cycle before its clear", segment.status(70), m.PAIRING)
+
+    # Receive samples that pass unchanged never clip
+    segment = clip_segment([(23, m.join_iq(-32768, 32767))])
+    check("unchanged sample does not clip", segment.status(40), 0)
+
+
 def test_delay_rule():
     check("D and G for 26 cycles", m.choose_delay_gap(26), (0, 2))
     check("D and G for 29 cycles", m.choose_delay_gap(29), (0, 4))
@@ -147,7 +195,7 @@ def test_capture_alignment():
 
 def main():
     for test in (test_rounding, test_square_and_conjugate, test_basis_and_term, test_sweep,
-                 test_residual, test_delay_rule, test_pairing, test_pairing_start,
+                 test_residual, test_clip, test_clip_status, test_delay_rule, test_pairing, test_pairing_start,
                  test_overflow_restart, test_capture_alignment):
         test()
     if failures:
