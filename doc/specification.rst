@@ -43,15 +43,13 @@ a report, a review or a failing test. Commit 014b5d8 changed it for DR12 to
 DR14 of the design review (reset pipelines, queue start and overflow,
 capture alignment).
 
-Release 1.2 adds ``STATUS.CLIP`` after hand-off, as a change to release
-1.1's routed block that keeps its pins, pin order and outline. Its RTL,
-model and bench change is ``eco/clip.patch``, which ``make eco-src``
-applies to a copy of release 1.1's sources, so that ``rtl/`` stays release
-1.1's. The layout change is an ECO on release 1.1's final database
-(``eco/clip_eco.tcl``): 117 gates and one flip-flop, described in
-``eco/clip_logic.sv``, that read release 1.1's register outputs. The new
-flip-flop joins the clock leaf of the other STATUS bits, so that leaf
-clocks 25 flip-flops, and scan chain 3 grows to 604 flip-flops.
+Release 1.2 added ``STATUS.CLIP`` after hand-off, as an ECO on release
+1.1's routed block that kept its pins, pin order and outline. The RTL now
+holds that change, so the sources build release 1.2's function. Release
+1.3 adds the clock gating of section Clock gating and is laid out again
+from its RTL on the same outline, pins and pin order, so its LEF and pin
+order file are byte-equal to release 1.2's. The README's release table
+says how to rebuild each earlier release from its commit.
 
 The outline is frozen with the RTL: the die is 344.52 x 89.37 um
 (30,789.8 um\ :sup:`2`, run R3) and must stay within 30,800 um\ :sup:`2`.
@@ -339,8 +337,75 @@ flip-flops behind each synchronizer are ordinary scan flip-flops in the
 chains. No chain ends on a
 synchronizer's first stage. The scan ports are in the RTL, with
 ``scan_out`` tied low until the chains are stitched. Clock gates (ASAP7
-``ICGx1``) sit on the capture word registers and on the coefficient staging
-registers, with their test enable on ``test_mode``.
+``ICGx1``) sit on the capture word registers, the coefficient staging
+registers, the history line, the pruning table and the five SRAM clocks, with their test enable on ``test_mode`` (section Clock gating).
+
+Clock gating
+------------
+
+The block gates the clock of registers and memories that do nothing in
+most cycles. Every gate is a ``txlc_clock_gate`` (ASAP7 ``ICGx1``) on
+``core_clk`` with its test enable on ``test_mode``. The gates of the SRAMs,
+the history line and the pruning table take their enable from ``core_clk``
+flip-flops alone, in at most two levels of logic, with no port,
+``reg_clk`` flip-flop or macro output on the way. The older gates of the
+coefficient staging decode the register port's address hold under the
+synchronized request, as the staging writes always did. A gate
+removes only clock edges at which its registers would keep their value or
+its memory's chip enable is low. No register value and no output changes
+in any cycle of the functional mode, and the latencies stay as given in
+section Pipeline and latency.
+
+.. table:: Clock gates
+
+   ===================================  =========================  ====================================================  ===================
+   Gate                                 Clocks                     Enable                                                Cycles open
+   ===================================  =========================  ====================================================  ===================
+   ``u_ring.u_ram_gate``                ring memory                ``take`` or ``held_valid``, the memory's chip enable  2 in 8
+   ``u_capture.u_car1_ram_gate``,       carrier capture memories   capture write of a carrier word, or a register        while capturing, 1
+   ``u_capture.u_car2_ram_gate``                                   access pending                                        in 32
+   ``u_capture.u_residual_ram_gate``    residual capture memory    capture write of a residual word, or a register       as above
+                                                                   access pending
+   ``u_coef.u_ram_gate``                coefficient memory         ``coef_read``, or a register access pending           8 in 8 in traffic
+   ``u_history.g_line[0..7]``           history entries, 4 each    ``history_shift``, one flip-flop                      1 in 8
+   ``u_crossbar.g_table[0..3]``         pruning table, one lane    a register access pending, or the core reset          during accesses
+                                        each
+   ``u_capture.g_word[0..2]``           capture word slots         store of that slot                                    while capturing
+   ``u_coef.g_stage[0..3]``             coefficient staging        staging write of that lane, or the core reset         during accesses
+   ===================================  =========================  ====================================================  ===================
+
+A register access is pending from the cycle in which the synchronized
+request rises until the access is performed, while the core is out of
+reset (``pending`` in ``txlc_regs``). Every table write, every staging
+write and every capture read falls in such a cycle, so each of those gates
+opens on a superset of its registers' loads and the registers keep their
+write decode. A capture memory therefore sees clock edges during every
+register access, not only during reads of its own words, because its read
+decode comes from the register port's address hold. The history line shifts
+only on ``history_shift``, so its entries have no hold path and load on
+every edge that the gate passes. The pruning table's gates open during the
+core reset, so the table takes its synchronous reset as before.
+
+The coefficient memory is read in all eight phases of every sample, so at
+one sample per 8 cycles its gate stays open in traffic. Its gate saves the
+cycles without a sweep, one in 8.65 at 122.88 MS/s and every cycle while
+the streams stop. The ring's read of sample m - D and write of sample m
+come in the two cycles after the take whatever ``D`` is, so ``D`` = 0 and
+``D`` = 255 open the ring's gate in the same cycles.
+
+Each SRAM gate is placed at its macro's clock pin, between the pin and
+the buffer of the SRAM clock branch (section Clock tree), so the lead of
+the SRAM clock on the flip-flops is measured at the macro pin with the gate
+included. The gate's clock input is then about 100 ps ahead of the
+flip-flops at SS, and its enable must meet the gate's setup within the rest
+of the cycle. The gates of the history line and the pruning table hang on
+the trunk's level above the taps, like the gates of the capture words and
+the coefficient staging, and their branches are balanced with them.
+
+In the shift mode and in scan capture ``test_mode`` is 1, so every gate
+passes every edge. The history line then shifts in every capture cycle,
+which the scan test allows for. Every gated register is a scan flip-flop
+in the chains, and the SRAMs stay out of them.
 
 Pipeline and latency
 --------------------

@@ -138,24 +138,37 @@ set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$local_roots}"
 
 # Feed the SRAM clock pins from a branch of their own beside the centre. Each
 # pin gets a buffer 2 um west of it, where every macro's pins face, and
-# cts_finish.tcl delays each buffer to a set lead on the flip-flops.
+# cts_finish.tcl delays each buffer to a set lead on the flip-flops. A
+# macro's own clock gate goes 2 um further west and drives the buffer alone,
+# because the gate's ICGx1 gave the macro pin a slew of 380 ps at SS.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set memory_net [trunk_buffer clock_trunk_memory $centre [expr {$trunk_y + $row_height}] $root_net]
 set ::sram_feeds {}
 set index 0
 foreach entry $::sram_clock_pins {
-  lassign $entry name clock
+  lassign $entry name clock gate
   set iterm [[$block findInst $name] findITerm clk]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set buffer [odb::dbInst_create $block $::trunk_master "sram_clock_buffer_$index"]
   set output [odb::dbNet_create $block "sram_clock_$index"]
   $output setSigType CLOCK
-  [$buffer findITerm A] connect $memory_net
+  if {$gate eq ""} {
+    [$buffer findITerm A] connect $memory_net
+  } else {
+    set gate_inst [$block findInst $gate]
+    set gated_net [[$gate_inst findITerm GCLK] getNet]
+    $gated_net setSigType CLOCK
+    $iterm disconnect
+    [$gate_inst findITerm CLK] connect $memory_net
+    [$buffer findITerm A] connect $gated_net
+    $gate_inst setLocation [expr {$pin_x - 4 * $microns}] $pin_y
+    $gate_inst setPlacementStatus PLACED
+  }
   [$buffer findITerm Y] connect $output
   $iterm connect $output
   $buffer setLocation [expr {$pin_x - 2 * $microns}] $pin_y
   $buffer setPlacementStatus PLACED
-  lappend ::sram_feeds [list $name sram_clock_buffer_$index]
+  lappend ::sram_feeds [list $name sram_clock_buffer_$index $gate]
   incr index
 }
 lappend ::clock_trunk_nets [$memory_net getName]

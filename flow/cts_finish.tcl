@@ -219,9 +219,14 @@ dict for {tap pins} $tap_pins {
     $tap [llength $pins] $before $added $size [mean_arrival $pins] $latest_tap]
 }
 
-# Register clock pins of core_clk, grouped by the clock gate above them
+# Register clock pins of core_clk, grouped by the clock gate above them. The
+# SRAM gates belong to the SRAM branch and are left out.
+set sram_gates [lmap entry $::sram_feeds {lindex $entry 2}]
 set gate_nets {}
 foreach gate [get_cells -filter {ref_name =~ ICG*} *] {
+  if {[get_full_name $gate] in $sram_gates} {
+    continue
+  }
   set output [[sta::sta_to_db_pin [get_pins -of_objects $gate -filter {direction == output}]] getNet]
   foreach net [clock_tree_nets $output] {
     dict set gate_nets [$net getName] [get_full_name $gate]
@@ -303,7 +308,7 @@ utl::info FLW 953 [format "Leaf trim: %d early leaves delayed, %d late leaves re
 set sram_lead 70.0
 set sram_target [expr {$median - $sram_lead}]
 foreach entry $::sram_feeds {
-  lassign $entry name buffer
+  lassign $entry name buffer gate
   set pin [get_pins $name/clk]
   set before [get_property $pin arrival_max_rise]
   set added [delay_towards $pin $sram_target [list get_property $pin arrival_max_rise] ${buffer}_delay 12]

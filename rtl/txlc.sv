@@ -38,6 +38,7 @@ module txlc #(
   logic [15:0]                address_hold;
   logic [23:0]                wdata_hold;
   logic                       ack_flag;
+  logic                       access_pending;
   logic [31:0]                read_hold;
   logic                       enable;
   logic [2:0]                 active_set;
@@ -156,6 +157,7 @@ module txlc #(
     .address_hold         (address_hold),
     .wdata_hold           (wdata_hold),
     .ack_flag             (ack_flag),
+    .access_pending       (access_pending),
     .read_hold            (read_hold),
     .enable               (enable),
     .active_set           (active_set),
@@ -215,6 +217,7 @@ module txlc #(
   txlc_ring u_ring (
     .clock        (core_clk),
     .reset        (core_reset),
+    .test_mode    (test_mode),
     .car1_data    (car1_data),
     .car2_data    (car2_data),
     .take         (take),
@@ -228,6 +231,7 @@ module txlc #(
   txlc_history u_history (
     .clock             (core_clk),
     .reset             (core_reset),
+    .test_mode         (test_mode),
     .car1_aligned      (car1_aligned),
     .car2_aligned      (car2_aligned),
     .shift             (history_shift),
@@ -242,6 +246,8 @@ module txlc #(
   ) u_crossbar (
     .clock              (core_clk),
     .reset              (core_reset),
+    .test_mode          (test_mode),
+    .access_pending     (access_pending),
     .square_history     (square_history),
     .conjugate_history  (conjugate_history),
     .filled             (filled),
@@ -264,6 +270,7 @@ module txlc #(
     .clock          (core_clk),
     .reset          (core_reset),
     .test_mode      (test_mode),
+    .access_pending (access_pending),
     .read           (coef_read),
     .phase          (coef_phase),
     .active_set     (active_set),
@@ -338,6 +345,7 @@ module txlc #(
     .car2_aligned    (car2_aligned),
     .residual_valid  (res_valid),
     .residual_sample (res_data),
+    .access_pending  (access_pending),
     .read_request    (capture_read_request),
     .read_memory     (capture_read_memory),
     .read_word       (capture_read_word),

@@ -14,6 +14,7 @@ module txlc_capture (
   input  logic [31:0] car2_aligned,
   input  logic        residual_valid,
   input  logic [31:0] residual_sample,
+  input  logic        access_pending,
   input  logic        read_request,
   input  logic [1:0]  read_memory,
   input  logic [7:0]  read_word,
@@ -64,6 +65,11 @@ module txlc_capture (
   logic [127:0] car2_read_data;
   logic [127:0] residual_read_data;
   logic [127:0] selected_word;
+  logic         carrier_ram_enable;
+  logic         residual_ram_enable;
+  logic         car1_ram_clock;
+  logic         car2_ram_clock;
+  logic         residual_ram_clock;
 
   // Mark the first sample taken from the start on
   assign take_mark = take && (start || mark_pending);
@@ -200,8 +206,35 @@ module txlc_capture (
   assign read_car2 = read_granted && read_memory == 2'd1;
   assign read_residual = read_granted && read_memory == 2'd2;
 
+  // Clock the memories only in write cycles and while a register access is
+  // pending. The pending access covers every read, and the enables come from
+  // core_clk flip-flops alone, not from the register port's address hold.
+  assign carrier_ram_enable = carrier_write || access_pending;
+  assign residual_ram_enable = residual_write || access_pending;
+
+  txlc_clock_gate u_car1_ram_gate (
+    .clock       (clock),
+    .enable      (carrier_ram_enable),
+    .test_enable (test_mode),
+    .gated_clock (car1_ram_clock)
+  );
+
+  txlc_clock_gate u_car2_ram_gate (
+    .clock       (clock),
+    .enable      (carrier_ram_enable),
+    .test_enable (test_mode),
+    .gated_clock (car2_ram_clock)
+  );
+
+  txlc_clock_gate u_residual_ram_gate (
+    .clock       (clock),
+    .enable      (residual_ram_enable),
+    .test_enable (test_mode),
+    .gated_clock (residual_ram_clock)
+  );
+
   txlc_ram_256x128 u_cap_car1_ram (
-    .clock        (clock),
+    .clock        (car1_ram_clock),
     .chip_enable  (carrier_write || read_car1),
     .write_enable (carrier_write),
     .address      (carrier_write ? carrier_index[9:2] : read_word),
@@ -210,7 +243,7 @@ module txlc_capture (
   );
 
   txlc_ram_256x128 u_cap_car2_ram (
-    .clock        (clock),
+    .clock        (car2_ram_clock),
     .chip_enable  (carrier_write || read_car2),
     .write_enable (carrier_write),
     .address      (carrier_write ? carrier_index[9:2] : read_word),
@@ -219,7 +252,7 @@ module txlc_capture (
   );
 
   txlc_ram_256x128 u_cap_res_ram (
-    .clock        (clock),
+    .clock        (residual_ram_clock),
     .chip_enable  (residual_write || read_residual),
     .write_enable (residual_write),
     .address      (residual_write ? residual_index[9:2] : read_word),

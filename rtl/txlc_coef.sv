@@ -6,6 +6,7 @@ module txlc_coef #(
   input  logic                   clock,
   input  logic                   reset,
   input  logic                   test_mode,
+  input  logic                   access_pending,
   input  logic                   read,
   input  logic [2:0]             phase,
   input  logic [2:0]             active_set,
@@ -25,6 +26,7 @@ module txlc_coef #(
   logic [5:0]       ram_address;
   logic [255:0]     ram_write_data;
   logic [255:0]     ram_read_data;
+  logic             ram_clock;
 
   // Stage one word per lane behind its own clock gate
   for (genvar l = 0; l < LANES; l++) begin : g_stage
@@ -61,8 +63,17 @@ module txlc_coef #(
   assign ram_address = write_granted ? write_address : {read_set, phase};
   assign ram_write_data = 256'(stage);
 
+  // Clock the memory in its phase reads and while a register access is
+  // pending, which covers every coefficient write
+  txlc_clock_gate u_ram_gate (
+    .clock       (clock),
+    .enable      (read || access_pending),
+    .test_enable (test_mode),
+    .gated_clock (ram_clock)
+  );
+
   txlc_ram_64x256 u_coef_ram (
-    .clock        (clock),
+    .clock        (ram_clock),
     .chip_enable  (ram_enable),
     .write_enable (write_granted),
     .address      (ram_address),

@@ -5,6 +5,8 @@ module txlc_crossbar #(
 ) (
   input  logic                       clock,
   input  logic                       reset,
+  input  logic                       test_mode,
+  input  logic                       access_pending,
   input  logic [31:0][19:0]          square_history,
   input  logic [31:0][19:0]          conjugate_history,
   input  logic [5:0]                 filled,
@@ -23,18 +25,36 @@ module txlc_crossbar #(
   logic [LANES-1:0][4:0] square_select;
   logic [LANES-1:0][4:0] conjugate_select;
 
-  // Write the pruning table, entry p * LANES + l in 5-bit fields
-  always_ff @(posedge clock) begin
-    for (int p = 0; p < 8; p++) begin
-      for (int l = 0; l < LANES; l++) begin
+  // Write the pruning table, entry p * LANES + l in 5-bit fields. Each lane's
+  // entries sit behind a clock gate that opens only while a register access
+  // is pending or the core is in reset, which covers every table write.
+  for (genvar l = 0; l < LANES; l++) begin : g_table
+    logic            table_clock;
+    logic [7:0][4:0] square_entry;
+    logic [7:0][4:0] conjugate_entry;
+
+    txlc_clock_gate u_table_gate (
+      .clock       (clock),
+      .enable      (access_pending || reset),
+      .test_enable (test_mode),
+      .gated_clock (table_clock)
+    );
+
+    always_ff @(posedge table_clock) begin
+      for (int p = 0; p < 8; p++) begin
         if (reset) begin
-          square_index[5*(LANES*p+l) +: 5] <= 5'd0;
-          conjugate_index[5*(LANES*p+l) +: 5] <= 5'd0;
+          square_entry[p] <= 5'd0;
+          conjugate_entry[p] <= 5'd0;
         end else if (table_write && table_phase == 3'(p) && table_lane == 3'(l)) begin
-          square_index[5*(LANES*p+l) +: 5] <= table_square;
-          conjugate_index[5*(LANES*p+l) +: 5] <= table_conjugate;
+          square_entry[p] <= table_square;
+          conjugate_entry[p] <= table_conjugate;
         end
       end
+    end
+
+    for (genvar p = 0; p < 8; p++) begin : g_entry
+      assign square_index[5*(LANES*p+l) +: 5] = square_entry[p];
+      assign conjugate_index[5*(LANES*p+l) +: 5] = conjugate_entry[p];
     end
   end
 

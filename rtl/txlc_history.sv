@@ -3,6 +3,7 @@
 module txlc_history (
   input  logic              clock,
   input  logic              reset,
+  input  logic              test_mode,
   input  logic [31:0]       car1_aligned,
   input  logic [31:0]       car2_aligned,
   input  logic              shift,
@@ -35,6 +36,8 @@ module txlc_history (
   logic signed [13:0] imag_above;
   logic [1:0]         real_carry;
   logic [1:0]         imag_carry;
+  logic [31:0][19:0]  square_next;
+  logic [31:0][19:0]  conjugate_next;
 
   // Round a conjugate part to 10 bits
   function automatic logic signed [9:0] round_conjugate(input logic signed [16:0] value);
@@ -102,16 +105,31 @@ module txlc_history (
     conjugate_q_entry <= conjugate_q_delayed;
   end
 
-  // Round and shift into entry 0
-  always_ff @(posedge clock) begin
-    if (shift) begin
-      square_history[0] <= {round_square(real_above, real_carry), round_square(imag_above, imag_carry)};
-      conjugate_history[0] <= {conjugate_i_entry, conjugate_q_entry};
-      for (int k = 1; k < 32; k++) begin
-        square_history[k] <= square_history[k-1];
-        conjugate_history[k] <= conjugate_history[k-1];
-      end
+  // Round into entry 0 and move every entry one place on
+  assign square_next = {square_history[30:0], round_square(real_above, real_carry), round_square(imag_above, imag_carry)};
+  assign conjugate_next = {conjugate_history[30:0], conjugate_i_entry, conjugate_q_entry};
+
+  // Shift the line in groups of four entries, each behind its own clock gate.
+  // The gate passes only the shift's edges, so the entries need no hold path.
+  for (genvar g = 0; g < 8; g++) begin : g_line
+    logic             line_clock;
+    logic [3:0][19:0] square_entry;
+    logic [3:0][19:0] conjugate_entry;
+
+    txlc_clock_gate u_line_gate (
+      .clock       (clock),
+      .enable      (shift),
+      .test_enable (test_mode),
+      .gated_clock (line_clock)
+    );
+
+    always_ff @(posedge line_clock) begin
+      square_entry <= square_next[4*g +: 4];
+      conjugate_entry <= conjugate_next[4*g +: 4];
     end
+
+    assign square_history[4*g +: 4] = square_entry;
+    assign conjugate_history[4*g +: 4] = conjugate_entry;
   end
 
   // Count entries filled since reset

@@ -10,6 +10,7 @@ module txlc_regs #(
   input  logic [15:0]                address_hold,
   input  logic [23:0]                wdata_hold,
   output logic                       ack_flag,
+  output logic                       access_pending,
   output logic [31:0]                read_hold,
   output logic                       enable,
   output logic [2:0]                 active_set,
@@ -98,6 +99,7 @@ module txlc_regs #(
 
   // Strobe register writes from the request alone, since no register address waits
   assign register_write = pending && write_hold;
+  assign access_pending = pending;
 
   always_ff @(posedge clock) begin
     if (reset)

@@ -3,6 +3,7 @@
 module txlc_ring (
   input  logic        clock,
   input  logic        reset,
+  input  logic        test_mode,
   input  logic [31:0] car1_data,
   input  logic [31:0] car2_data,
   input  logic        take,
@@ -22,6 +23,7 @@ module txlc_ring (
   logic        use_bypass;
   logic        use_zero;
   logic        ram_enable;
+  logic        ram_clock;
   logic [7:0]  ram_address;
   logic [63:0] ram_read_data;
 
@@ -64,8 +66,16 @@ module txlc_ring (
   assign ram_enable = take || held_valid;
   assign ram_address = held_valid ? write_pointer : read_address;
 
+  // Clock the memory only in its read and write cycles
+  txlc_clock_gate u_ram_gate (
+    .clock       (clock),
+    .enable      (ram_enable),
+    .test_enable (test_mode),
+    .gated_clock (ram_clock)
+  );
+
   txlc_ram_256x64 u_ring_ram (
-    .clock        (clock),
+    .clock        (ram_clock),
     .chip_enable  (ram_enable),
     .write_enable (held_valid),
     .address      (ram_address),
