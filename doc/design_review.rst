@@ -31,6 +31,17 @@ canceller and the registers, by a SAT proof with the registers as free
 inputs, and checked on release 1.1's database that every tapped register
 is a scan flip-flop whose D is true and whose QN is inverted.
 
+DR31 to DR35 come from the review of release 1.3's clock gating, against
+the sections Clock gating, Clocks, resets and modes, Pipeline and latency,
+Capture, Registers and Clock tree of the specification, the interface and
+the RTL change. The gated RTL was run in lock-step with release 1.2's RTL
+under random traffic and both resets, in Verilator and Icarus, and no
+port, history entry, table entry, coefficient or memory word differed in
+3.8 million cycles over 11 seeds. The timing figures of DR31 and DR32 come
+from release 1.2's routed block with the five SRAM gates inserted by a
+script, timed at SS and FF with the functional SDC. They rest on the
+macros' typical views and are estimates.
+
 .. list-table:: Findings
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -190,3 +201,28 @@ is a scan flip-flop whose D is true and whose QN is inverted.
      - minor
      - The interface lists every pass-through case (ENABLE low, before pairing, underrun, after an overflow), gives the visibility as a STATUS read, and states that the reset wins.
      - bench run ``status`` (pass-through group)
+   * - DR31
+     - The plan put each SRAM gate between the branch buffer and the macro's clock pin. The ``ICGx1`` then drives the 25 fF pin, which takes 177 ps at SS with a slew of 357 ps (the cell's limit is 320 ps) and 220 ps at TT against the 60 ps clock pin limit. With the gates inserted so, the pins come 38 to 54 ps after the flip-flops' median at SS instead of 58 to 77 ps ahead, ``core_clk`` insertion is 335.1 ps, the ring read into the history input goes from +104.9 to -6.0 ps at SS, and hold at the macro inputs at FF from +23 to -25 ps. The SRAM delay loop only adds delay, and the balance of the register gates also took the SRAM gates, since their macros count as registers.
+     - serious
+     - Each SRAM gate stands ahead of its branch buffer, which drives the pin, and the balance of the register gates leaves the SRAM gates out (``flow/clock_trunk.tcl``, ``flow/cts_finish.tcl``). Timed that way on the same block, the pins lead by 48 to 63 ps at SS, the ring read keeps +95.3 ps, the macro inputs keep at least +16 ps of hold at FF and the gates' own hold at least +157 ps.
+     - ``scripts/check_clock.tcl`` fails on the block with the planned gates (335.1 ps of insertion). The clock check and sign-off ``slack`` and ``clocks`` on release 1.3's routed block
+   * - DR32
+     - The plan gave the SRAM gates' enables at most two levels of logic and a gate clock about 100 ps ahead of the flip-flops. The capture memory gates have five and six levels, ``access_pending`` runs 180 to 300 um from ``u_regs`` to the capture pillars, and with the gate ahead of the branch buffer its clock is about 170 ps ahead. The worst capture gating check kept +27.5 ps at SS.
+     - minor
+     - The specification gives the levels and the lead as built. The gating checks are timed on release 1.3's layout; a miss would register the capture gates' enable beside the macros one cycle ahead.
+     - sign-off ``slack`` at SS, gating checks of every SRAM gate on release 1.3's routed block
+   * - DR33
+     - The clock check counts the SRAM pins for insertion but only prints their lead, so pins clocked with the flip-flops pass it, and every macro input then takes its 50 ps of hold from hold buffers again.
+     - minor
+     - None in the check. The lead serves the macros' hold and read setup, which sign-off's slack check judges at FF and SS on every macro pin, and the cell count check catches the hold buffers that a lost lead costs.
+     - sign-off ``slack``, ``scripts/check_cells.py``
+   * - DR34
+     - The section Clock tree still named ten clock gates on the level above the taps. Release 1.3 hangs 22 there and 5 on the SRAM branch, and each history line gate clocks 160 flip-flops over both halves of the history, about 100 um apart.
+     - minor
+     - The section gives the gates as built and the span of the history gates.
+     - specification, section Clock tree; line FLW-0950 of the clock tree stage
+   * - DR35
+     - Every gate takes ``test_mode`` as its test enable, which is 1 in scan capture as well as in shift, so no scan pattern observes a gate's enable. With the enable of ``u_history.g_line[7]`` stuck at 0, entries 28 to 31 never load in function while scan passes. Release 1.3 adds 17 such enables.
+     - minor
+     - None in the design: the plan puts every test enable on ``test_mode``. The enable faults are untested by scan and the README lists them. The functional benches observe every enable.
+     - review bench ``tests/txlc_gating_review_tb.sv``, which fails on a changed enable or test enable of each new gate

@@ -347,8 +347,10 @@ The block gates the clock of registers and memories that do nothing in
 most cycles. Every gate is a ``txlc_clock_gate`` (ASAP7 ``ICGx1``) on
 ``core_clk`` with its test enable on ``test_mode``. The gates of the SRAMs,
 the history line and the pruning table take their enable from ``core_clk``
-flip-flops alone, in at most two levels of logic, with no port,
-``reg_clk`` flip-flop or macro output on the way. The older gates of the
+flip-flops alone, with no port, ``reg_clk`` flip-flop or macro output on
+the way. The history gates take ``history_shift`` straight from its
+flip-flop, and the capture gates decode theirs in up to six levels of
+logic. The older gates of the
 coefficient staging decode the register port's address hold under the
 synchronized request, as the staging writes always did. A gate
 removes only clock edges at which its registers would keep their value or
@@ -393,14 +395,16 @@ the streams stop. The ring's read of sample m - D and write of sample m
 come in the two cycles after the take whatever ``D`` is, so ``D`` = 0 and
 ``D`` = 255 open the ring's gate in the same cycles.
 
-Each SRAM gate is placed at its macro's clock pin, between the pin and
-the buffer of the SRAM clock branch (section Clock tree), so the lead of
-the SRAM clock on the flip-flops is measured at the macro pin with the gate
-included. The gate's clock input is then about 100 ps ahead of the
-flip-flops at SS, and its enable must meet the gate's setup within the rest
-of the cycle. The gates of the history line and the pruning table hang on
-the trunk's level above the taps, like the gates of the capture words and
-the coefficient staging, and their branches are balanced with them.
+Each SRAM gate stands 4 um west of its macro's clock pin, ahead of the
+buffer of the SRAM clock branch that drives the pin (section Clock tree).
+An ``ICGx1`` that drove the pin itself would take 177 ps at SS with a slew
+of 357 ps. The lead of the SRAM clock on the flip-flops is measured at the
+macro pin with the gate included, so the gate's clock input is about
+170 ps ahead of the flip-flops at SS, and its enable must meet the gate's
+setup within the rest of the cycle. The gates of the history line and the
+pruning table hang on the trunk's level above the taps, like the gates of
+the capture words and the coefficient staging, and their branches are
+balanced with them.
 
 In the shift mode and in scan capture ``test_mode`` is 1, so every gate
 passes every edge. The history line then shifts in every capture cycle,
@@ -603,9 +607,13 @@ capture control also sits in the channels between the pillars, so the
 centre buffer stands at about 166 um and not at the centre of the
 placement table. Each tap drives the flip-flops of its zone through
 a local tree from the tree builder, in clusters of at most 24 flip-flops
-within 45 um, which keeps the clock pin slew under 60 ps at TT. The ten
-clock gates hang on the level above the taps, in parallel with them, and
-have local trees of their own.
+within 45 um, which keeps the clock pin slew under 60 ps at TT. The 22
+register clock gates (8 on the history line, 4 on the pruning table, 6 on
+the capture words and 4 on the coefficient staging) hang on the level
+above the taps, in parallel with them, and have local trees of their own.
+Each history line gate clocks 160 flip-flops spread over both halves of
+the history, about 100 um apart. The five SRAM gates belong to the SRAM
+branch.
 
 The trunk nets are routed on M6 and M7 with 0.16 um wires at 0.072 um
 spacing, and the global router keeps every inner clock net on those two
@@ -648,8 +656,8 @@ and 23.9 ps of skew at SS (24.8 ps at FF), and ``reg_clk`` 275.1 ps and
 14.1 ps (13.3 ps), which needed no swap.
 
 The five SRAM clock pins hang on a branch of their own, which leaves the
-root buffer's net at the centre buffer and ends in a buffer 2 um west of
-each pin. The wire repair splits it at the centre into a west arm for the
+root buffer's net at the centre buffer and ends in each SRAM's clock gate
+4 um west of its pin and a buffer 2 um west of the pin. The wire repair splits it at the centre into a west arm for the
 ring and coefficient macros and an east arm for the capture macros. Each pin is delayed to 70 ps ahead of
 the flip-flops' median arrival at SS on placement parasitics. Routed, the
 lead is 58 to 77 ps at SS and 39 to 49 ps at FF in run R14. Every fakeram input needs 50 ps of
