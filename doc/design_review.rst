@@ -219,10 +219,10 @@ macros' typical views and are estimates.
    * - DR34
      - The section Clock tree still named ten clock gates on the level above the taps. Release 1.3 hangs 22 there and 5 on the SRAM branch, and each history line gate clocks 160 flip-flops over both halves of the history, about 100 um apart.
      - minor
-     - The section gives the gates as built and the span of the history gates.
+     - The section gives the gates as built. The history line is gated in groups of eight entries of one kind (``g_square``, ``g_conjugate``), so that no gate's tree spans both halves: with the mixed groups, one history gate's flip-flops spread over 32 ps at SS in development run D3.
      - specification, section Clock tree; line FLW-0950 of the clock tree stage
    * - DR35
-     - Every gate takes ``test_mode`` as its test enable, which is 1 in scan capture as well as in shift, so no scan pattern observes a gate's enable. With the enable of ``u_history.g_line[7]`` stuck at 0, entries 28 to 31 never load in function while scan passes. Release 1.3 adds 17 such enables.
+     - Every gate takes ``test_mode`` as its test enable, which is 1 in scan capture as well as in shift, so no scan pattern observes a gate's enable. With the enable of the last history gate stuck at 0, four entries of the line never load in function while scan passes. Release 1.3 adds 17 such enables.
      - minor
      - None in the design: the plan puts every test enable on ``test_mode``. The enable faults are untested by scan and the README lists them. The functional benches observe every enable.
      - review bench ``tests/txlc_gating_review_tb.sv``, which fails on a changed enable or test enable of each new gate

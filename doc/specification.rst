@@ -369,7 +369,8 @@ section Pipeline and latency.
    ``u_capture.u_residual_ram_gate``    residual capture memory    capture write of a residual word, or a register       as above
                                                                    access pending
    ``u_coef.u_ram_gate``                coefficient memory         ``coef_read``, or a register access pending           8 in 8 in traffic
-   ``u_history.g_line[0..7]``           history entries, 4 each    ``history_shift``, one flip-flop                      1 in 8
+   ``u_history.g_square[0..3]``,        history entries, 8 of one  ``history_shift``, one flip-flop                      1 in 8
+   ``u_history.g_conjugate[0..3]``      kind each
    ``u_crossbar.g_table[0..3]``         pruning table, one lane    a register access pending, or the core reset          during accesses
                                         each
    ``u_capture.g_word[0..2]``           capture word slots         store of that slot                                    while capturing
@@ -611,8 +612,8 @@ within 45 um, which keeps the clock pin slew under 60 ps at TT. The 22
 register clock gates (8 on the history line, 4 on the pruning table, 6 on
 the capture words and 4 on the coefficient staging) hang on the level
 above the taps, in parallel with them, and have local trees of their own.
-Each history line gate clocks 160 flip-flops spread over both halves of
-the history, about 100 um apart. The five SRAM gates belong to the SRAM
+Each history line gate clocks the 160 flip-flops of eight entries of one
+kind, squares or conjugates, which are placed apart. The five SRAM gates belong to the SRAM
 branch.
 
 The trunk nets are routed on M6 and M7 with 0.16 um wires at 0.072 um

@@ -109,12 +109,13 @@ module txlc_history (
   assign square_next = {square_history[30:0], round_square(real_above, real_carry), round_square(imag_above, imag_carry)};
   assign conjugate_next = {conjugate_history[30:0], conjugate_i_entry, conjugate_q_entry};
 
-  // Shift the line in groups of four entries, each behind its own clock gate.
-  // The gate passes only the shift's edges, so the entries need no hold path.
-  for (genvar g = 0; g < 8; g++) begin : g_line
+  // Shift the line in groups of eight entries of one kind, each behind its
+  // own clock gate. The squares and the conjugates are placed apart, so a
+  // group of one kind keeps its clock tree local. The gate passes only the
+  // shift's edges, so the entries need no hold path.
+  for (genvar g = 0; g < 4; g++) begin : g_square
     logic             line_clock;
-    logic [3:0][19:0] square_entry;
-    logic [3:0][19:0] conjugate_entry;
+    logic [7:0][19:0] entry;
 
     txlc_clock_gate u_line_gate (
       .clock       (clock),
@@ -124,12 +125,28 @@ module txlc_history (
     );
 
     always_ff @(posedge line_clock) begin
-      square_entry <= square_next[4*g +: 4];
-      conjugate_entry <= conjugate_next[4*g +: 4];
+      entry <= square_next[8*g +: 8];
     end
 
-    assign square_history[4*g +: 4] = square_entry;
-    assign conjugate_history[4*g +: 4] = conjugate_entry;
+    assign square_history[8*g +: 8] = entry;
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_conjugate
+    logic             line_clock;
+    logic [7:0][19:0] entry;
+
+    txlc_clock_gate u_line_gate (
+      .clock       (clock),
+      .enable      (shift),
+      .test_enable (test_mode),
+      .gated_clock (line_clock)
+    );
+
+    always_ff @(posedge line_clock) begin
+      entry <= conjugate_next[8*g +: 8];
+    end
+
+    assign conjugate_history[8*g +: 8] = entry;
   end
 
   // Count entries filled since reset

@@ -34,8 +34,8 @@ proc unit_of {inst} {
   }
   foreach {pattern unit} {
     {^g_lane\[(\d+)\]\.} lane
-    {^u_history\.(square_history\[|g_line\[\d+\]\.square_entry)} square_history
-    {^u_history\.(conjugate_history\[|g_line\[\d+\]\.conjugate_entry)} conjugate_history
+    {^u_history\.(square_history\[|g_square\[\d+\]\.entry)} square_history
+    {^u_history\.(conjugate_history\[|g_conjugate\[\d+\]\.entry)} conjugate_history
     {^u_history\.} history_input
     {^u_crossbar\.selected_square} square_selection
     {^u_crossbar\.selected_conjugate} conjugate_selection

@@ -435,28 +435,28 @@ module txlc_gating_review_tb;
   always @(posedge dut.u_crossbar.g_table[3].table_clock)
     gated_edges[7] = gated_edges[7] + 1;
 
-  always @(posedge dut.u_history.g_line[0].line_clock)
+  always @(posedge dut.u_history.g_square[0].line_clock)
     gated_edges[8] = gated_edges[8] + 1;
 
-  always @(posedge dut.u_history.g_line[1].line_clock)
+  always @(posedge dut.u_history.g_square[1].line_clock)
     gated_edges[9] = gated_edges[9] + 1;
 
-  always @(posedge dut.u_history.g_line[2].line_clock)
+  always @(posedge dut.u_history.g_square[2].line_clock)
     gated_edges[10] = gated_edges[10] + 1;
 
-  always @(posedge dut.u_history.g_line[3].line_clock)
+  always @(posedge dut.u_history.g_square[3].line_clock)
     gated_edges[11] = gated_edges[11] + 1;
 
-  always @(posedge dut.u_history.g_line[4].line_clock)
+  always @(posedge dut.u_history.g_conjugate[0].line_clock)
     gated_edges[12] = gated_edges[12] + 1;
 
-  always @(posedge dut.u_history.g_line[5].line_clock)
+  always @(posedge dut.u_history.g_conjugate[1].line_clock)
     gated_edges[13] = gated_edges[13] + 1;
 
-  always @(posedge dut.u_history.g_line[6].line_clock)
+  always @(posedge dut.u_history.g_conjugate[2].line_clock)
     gated_edges[14] = gated_edges[14] + 1;
 
-  always @(posedge dut.u_history.g_line[7].line_clock)
+  always @(posedge dut.u_history.g_conjugate[3].line_clock)
     gated_edges[15] = gated_edges[15] + 1;
 
   always @(posedge dut.u_coef.stage_clock[0])
