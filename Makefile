@@ -32,6 +32,7 @@ CTS_INPUTS := flow/cts_prepare.tcl flow/clock_trunk.tcl flow/cts_finish.tcl flow
 GRT_INPUTS := flow/route_report.tcl
 ROUTE_INPUTS := flow/detail_route_prepare.tcl
 ECO_INPUTS := flow/eco.tcl flow/extract.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/timing_modes.tcl scripts/compare_wires.tcl constraints/func.sdc constraints/shift.sdc
+LEAKAGE_INPUTS := flow/leakage.tcl flow/extract.tcl flow/clock_balance.tcl flow/timing_modes.tcl scripts/compare_wires.tcl constraints/func.sdc constraints/shift.sdc
 FINAL_INPUTS := flow/final_report.tcl
 
 # A stage runs again when the hash of its inputs differs from its stamp, or
@@ -52,7 +53,7 @@ define stage
 	@[ -f $(or $(5),$(WORK))/$(1).stamp ]
 endef
 
-.PHONY: all synth floorplan gp place cts grt route eco final signoff views checks check-floorplan check-vt \
+.PHONY: all synth floorplan gp place cts grt route eco leakage final signoff views checks check-floorplan check-vt \
 	check-overflow check-clock check-cells early ci ci-function ci-flow clean-flow \
 	view-set FORCE
 
@@ -66,6 +67,7 @@ cts: $(WORK)/cts.stamp
 grt: $(WORK)/grt.stamp
 route: $(WORK)/route.stamp
 eco: $(WORK)/eco.stamp
+leakage: $(WORK)/leakage.stamp
 final: $(WORK)/final.stamp
 
 # Regenerate the pin order from the bus orders
@@ -108,20 +110,32 @@ $(WORK)/route.stamp: $(WORK)/grt.stamp FORCE
 		$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route.sdc)
 
 # Balance the clocks and repair what the routed parasitics still miss, and
-# write the database that the final stage reads. ORFS's run target pipes its
-# log through tee, so the result file is the sign of success. Every wire
+# write the database that the leakage stage reads. ORFS's run target pipes
+# its log through tee, so the result file is the sign of success. Every wire
 # outside the nets that the stage rerouted must come out as it was routed.
 $(WORK)/eco.stamp: $(WORK)/route.stamp FORCE
-	$(call stage,eco,$(RESULTS)/5_route.odb,--section "Routed repair" $(ECO_INPUTS) $(WORK)/route.stamp,\
-		rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_nets.txt && \
+	$(call stage,eco,$(RESULTS)/5_4_repaired.odb,--section "Routed repair" $(ECO_INPUTS) $(WORK)/route.stamp,\
+		rm -f $(RESULTS)/5_4_repaired.odb $(RESULTS)/5_4_eco_nets.txt && \
 		$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-		[ -f $(RESULTS)/5_route.odb ] && \
-		WIRES_BEFORE=$(RESULTS)/5_3_fillcell.odb WIRES_AFTER=$(RESULTS)/5_route.odb WIRES_EXPECTED=$(RESULTS)/5_4_eco_nets.txt \
+		[ -f $(RESULTS)/5_4_repaired.odb ] && \
+		WIRES_BEFORE=$(RESULTS)/5_3_fillcell.odb WIRES_AFTER=$(RESULTS)/5_4_repaired.odb WIRES_EXPECTED=$(RESULTS)/5_4_eco_nets.txt \
 		openroad -no_init -no_splash -exit -threads $(THREADS) scripts/compare_wires.tcl > $(LOGS)/5_5_compare_wires.log; \
 		status=$$?; tail -4 $(LOGS)/5_5_compare_wires.log; [ $$status -eq 0 ])
 
-$(WORK)/final.stamp: $(WORK)/eco.stamp FORCE
-	$(call stage,final,$(RESULTS)/6_final.gds,--section Final $(FINAL_INPUTS) $(WORK)/eco.stamp,\
+# Swap logic cells to slower threshold flavors where slack allows, and write
+# the database that the final stage reads. The swaps keep every wire, so no
+# net may change.
+$(WORK)/leakage.stamp: $(WORK)/eco.stamp FORCE
+	$(call stage,leakage,$(RESULTS)/5_route.odb,--section "Routed repair" --section "Leakage recovery" $(LEAKAGE_INPUTS) $(WORK)/eco.stamp,\
+		rm -f $(RESULTS)/5_route.odb && \
+		$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/leakage.tcl RUN_LOG_NAME_STEM=5_6_leakage && \
+		[ -f $(RESULTS)/5_route.odb ] && \
+		WIRES_BEFORE=$(RESULTS)/5_4_repaired.odb WIRES_AFTER=$(RESULTS)/5_route.odb \
+		openroad -no_init -no_splash -exit -threads $(THREADS) scripts/compare_wires.tcl > $(LOGS)/5_7_compare_wires.log; \
+		status=$$?; tail -4 $(LOGS)/5_7_compare_wires.log; [ $$status -eq 0 ])
+
+$(WORK)/final.stamp: $(WORK)/leakage.stamp FORCE
+	$(call stage,final,$(RESULTS)/6_final.gds,--section Final $(FINAL_INPUTS) $(WORK)/leakage.stamp,\
 		$(ORFS_LATE) clean_finish && $(ORFS_LATE) do-finish && $(ORFS_LATE) do-gds)
 
 # Project checks on the placed design

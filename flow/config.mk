@@ -78,15 +78,23 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_prepare.tcl
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # Routed repair
-# When a setup or hold check misses on the extracted parasitics, the routed
-# repair repairs setup and hold to these margins and routes the block again.
-# Hold is repaired to 5 ps, which a top takes from the block.
+# When a setup or hold slack lies below these margins on the extracted
+# parasitics, the routed repair repairs to them and reroutes the changed
+# cells' nets with every other wire held. Hold is repaired to 5 ps, which a
+# top takes from the block.
 export ECO_HOLD_MARGIN = 5
 export ECO_SETUP_MARGIN = 0
 # The stage first balances each clock's flip-flops on the extracted
 # parasitics by threshold swaps of clock cells, to 5 ps inside the clock
 # check's 30 ps where the swaps reach.
 export ECO_CLOCK_SKEW_GOAL = 25
+
+# Leakage recovery
+# Logic cells then move to the slower threshold flavor of the same layout
+# (SLVT to LVT, LVT to RVT) while setup at SS keeps this margin and hold at
+# FF keeps ECO_HOLD_MARGIN, in both modes. Clock cells keep the flavors
+# that the clock balance gave them, and no wire moves.
+export LEAKAGE_SETUP_MARGIN = 20
 
 # Final
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

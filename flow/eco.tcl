@@ -30,9 +30,10 @@ proc worst_slacks {} {
   list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
 
-# Record the slacks of both modes, and tell whether any is negative
+# Record the slacks of both modes, and tell whether any lies below the
+# stage's margin
 proc check_modes {title} {
-  upvar report report
+  upvar report report setup_margin setup_margin hold_margin hold_margin
   time_functional_mode
   lassign [worst_slacks] func_setup func_hold
   time_shift_mode
@@ -43,7 +44,7 @@ proc check_modes {title} {
   set channel [open $report a]
   puts $channel $line
   close $channel
-  expr {min($func_setup, $shift_setup, $func_hold, $shift_hold) < 0.0}
+  expr {min($func_setup, $shift_setup) < $setup_margin || min($func_hold, $shift_hold) < $hold_margin}
 }
 
 file delete $report
@@ -63,10 +64,11 @@ set failing [check_modes "Routed"]
 
 # Pass the database on when nothing misses
 set nets_file $::env(RESULTS_DIR)/5_4_eco_nets.txt
+set repaired $::env(RESULTS_DIR)/5_4_repaired.odb
 if {!$failing} {
-  utl::report "No setup or hold miss on the routed database, nothing to repair."
+  utl::report "No setup or hold slack below the margins on the routed database, nothing to repair."
   close [open $nets_file w]
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_db $repaired
   exit
 }
 
@@ -78,7 +80,10 @@ set guides [eco_note_guides]
 global_route -start_incremental
 remove_fillers
 
-# Repair with the routed parasitics, hold in the shift mode first
+# Repair with the routed parasitics, hold in the shift mode first. The
+# design is loaded here without the flow's list of barred cells, so the
+# list is applied before the repair, or hold repair takes HB4xp67 cells.
+set_dont_use $::env(DONT_USE_CELLS)
 time_shift_mode
 repair_timing -hold -hold_margin $hold_margin -verbose
 time_functional_mode
@@ -108,6 +113,6 @@ close $channel
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-read_routed_parasitics $::env(RESULTS_DIR)/5_route.odb 5_4_eco_after
+orfs_write_db $repaired
+read_routed_parasitics $repaired 5_4_eco_after
 check_modes "Repaired"

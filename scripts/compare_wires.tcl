@@ -27,6 +27,23 @@ proc wire_signature {block net} {
   return $signature
 }
 
+# Whether a net's wire has a path coded FIXED (PATH, SHORT, JUNCTION and
+# VWIRE keep the wire type in the top three bits of the opcode)
+proc wire_fixed {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set length [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    set opcode [$wire getOpcode $index]
+    if {($opcode & 0x1f) in {0 1 2 13} && ($opcode & 0xe0) == 0x40} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # List one net's wire shapes and vias with their boxes
 proc wire_shapes {net} {
   set wire [$net getWire]
@@ -99,6 +116,7 @@ proc read_wires {path} {
   set block [$chip getBlock]
   set wires {}
   set types {}
+  set fixed {}
   foreach net [$block getNets] {
     set type [$net getSigType]
     if {$type in {POWER GROUND}} {
@@ -106,8 +124,11 @@ proc read_wires {path} {
     }
     dict set wires [$net getName] [wire_signature $block $net]
     dict set types [$net getName] $type
+    if {[wire_fixed $net]} {
+      dict set fixed [$net getName] 1
+    }
   }
-  return [list $wires $types $block]
+  return [list $wires $types $block $fixed]
 }
 
 proc main {} {
@@ -133,10 +154,10 @@ proc main {} {
 
   # Describe both databases
   puts "compare_wires: reading $::env(WIRES_BEFORE)"
-  lassign [read_wires $::env(WIRES_BEFORE)] before types before_block
+  lassign [read_wires $::env(WIRES_BEFORE)] before types before_block before_fixed
   puts "compare_wires: [dict size $before] signal nets"
   puts "compare_wires: reading $::env(WIRES_AFTER)"
-  lassign [read_wires $::env(WIRES_AFTER)] after after_types after_block
+  lassign [read_wires $::env(WIRES_AFTER)] after after_types after_block after_fixed
   puts "compare_wires: [dict size $after] signal nets"
 
   # Compare net by net, new and removed nets included
@@ -185,10 +206,19 @@ proc main {} {
   foreach name $unrouted {
     puts "unrouted:   $name"
   }
+  # A wire left FIXED by a stage that held it would keep the router off it
+  # in every later route
+  set held {}
+  foreach name [dict keys $after_fixed] {
+    if {![dict exists $before_fixed $name]} {
+      lappend held $name
+      puts "FIXED:      $name"
+    }
+  }
   puts "compare_wires: [llength $names] nets, $same unchanged, [llength $differ_expected] expected changes, [llength $differ_unexpected] unexpected changes"
   puts "compare_wires: $clock_same of $clock_nets clock nets unchanged, [llength $recoded] of the unchanged nets coded anew"
-  puts "compare_wires: [llength $unrouted] nets lost their wire"
-  if {[llength $differ_unexpected] > 0} {
+  puts "compare_wires: [llength $unrouted] nets lost their wire, [llength $held] nets newly coded FIXED"
+  if {[llength $differ_unexpected] > 0 || [llength $unrouted] > 0 || [llength $held] > 0} {
     puts "compare_wires: FAIL"
     return 1
   }
