@@ -54,7 +54,7 @@ define stage
 endef
 
 .PHONY: all synth floorplan gp place cts grt route eco leakage final signoff views checks check-floorplan check-vt \
-	check-overflow check-clock check-cells early ci ci-function ci-flow clean-flow \
+	check-overflow check-clock check-cells early ci ci-function ci-flow clean-flow power-report mode-power \
 	view-set FORCE
 
 all: final
@@ -203,6 +203,16 @@ ci-flow: $(WORK)/gp.stamp
 	signoff run signoff/txlc.toml --early $(RESULTS)/3_3_place_gp.odb --out build/ci/early
 	$(PYTHON) scripts/check_floorplan.py --global-placement $(RESULTS)/3_3_place_gp.odb
 	$(PYTHON) scripts/check_vt_share.py $(RESULTS)/3_3_place_gp.odb
+
+# Power of the last sign-off run, split by group, unit and macro
+power-report:
+	$(PYTHON) scripts/power_breakdown.py build/signoff/txlc $(RESULTS)/6_final.v \
+		--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Own power estimate per mode from a gate-level run of the final netlist:
+# the workload and a running capture, at TT with the routed parasitics
+mode-power: $(WORK)/final.stamp
+	$(PYTHON) scripts/mode_power.py --results $(RESULTS) --out $(WORK)/power --threads $(THREADS)
 
 # Hand-off views, each view and constraint file in a session with one corner
 # loaded. Each timing model has an early twin for read_liberty -min, because
