@@ -54,7 +54,7 @@ define stage
 endef
 
 .PHONY: all synth floorplan gp place cts grt route eco leakage final signoff views checks check-floorplan check-vt \
-	check-overflow check-clock check-cells early ci ci-function ci-flow clean-flow power-report mode-power \
+	check-overflow check-clock check-cells early ci ci-function ci-flow clean-flow power-report mode-power gating-review \
 	view-set FORCE
 
 all: final
@@ -193,11 +193,21 @@ clean-flow:
 # the four-state check, and the flow through global placement with its checks
 ci: ci-function ci-flow
 
-ci-function:
+ci-function: gating-review
 	$(PYTHON) tests/test_model.py
 	sh tests/run_xcheck.sh
 	$(PYTHON) scripts/gen_pin_order.py --check flow/pin_order.tcl
 	signoff run signoff/txlc.toml --only lock,design,bench,mutants,coverage --out build/ci/function -j 6
+
+# Review bench of the clock gating. It reads the gated clocks inside the
+# design, so it runs on the RTL alone and not under signoff.
+GATING_REVIEW := $(CURDIR)/build/ci/gating_review
+gating-review:
+	rm -rf $(GATING_REVIEW)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --top-module txlc_gating_review_tb \
+		-Mdir $(GATING_REVIEW) tb/models/*.sv tb/txlc_icg_model.sv $(RTL) tests/txlc_gating_review_tb.sv > /dev/null
+	$(GATING_REVIEW)/Vtxlc_gating_review_tb | tee $(GATING_REVIEW)/run.log
+	grep -q '^REVIEW PASS' $(GATING_REVIEW)/run.log
 
 ci-flow: $(WORK)/gp.stamp
 	signoff run signoff/txlc.toml --early $(RESULTS)/3_3_place_gp.odb --out build/ci/early

@@ -77,8 +77,11 @@ The register port is a four-phase handshake with level signals.
    ``reg_wdata`` stable. They must stay stable until ``reg_ack`` rises.
 2. The block performs the access in the core and raises ``reg_ack``. For a
    read, ``reg_rdata`` is valid from the ``reg_clk`` edge at which
-   ``reg_ack`` rises until ``reg_ack`` falls. It then holds the last read
-   data until the next read, and reads zero after ``reg_rst_n``.
+   ``reg_ack`` rises until ``reg_ack`` falls. It then holds that value
+   until the next access, and reads zero after ``reg_rst_n``. A write
+   loads ``reg_rdata`` too when its ``reg_ack`` rises, with the value that
+   the addressed register held before the write, and the master must
+   ignore it.
 3. The master lowers ``reg_req``.
 4. The block lowers ``reg_ack``. The master may raise ``reg_req`` again
    in the cycle after it sees ``reg_ack`` low.

@@ -15,3 +15,9 @@ gds = "build/flow/results/asap7/txlc/base/6_final.gds"
 [[goal]]
 figure = "power_mw"
 max = 40.0
+
+# Clock gating bench: history line, pruning table, ring and capture memories
+[[extra_bench]]
+top = "txlc_gating_tb"
+files = ["tests/txlc_gating_tb.sv"]
+plusargs = ["+test=gated_history", "+test=gated_ring", "+test=gated_capture"]
