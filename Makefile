@@ -204,8 +204,11 @@ ci-function: gating-review
 GATING_REVIEW := $(CURDIR)/build/ci/gating_review
 gating-review:
 	rm -rf $(GATING_REVIEW)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --top-module txlc_gating_review_tb \
-		-Mdir $(GATING_REVIEW) tb/models/*.sv tb/txlc_icg_model.sv $(RTL) tests/txlc_gating_review_tb.sv > /dev/null
+	mkdir -p $(GATING_REVIEW)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j $(THREADS) \
+		--top-module txlc_gating_review_tb -Mdir $(GATING_REVIEW) \
+		tb/models/*.sv tb/txlc_icg_model.sv $(RTL) tests/txlc_gating_review_tb.sv > $(GATING_REVIEW)/build.log 2>&1 || \
+		{ tail -20 $(GATING_REVIEW)/build.log; exit 1; }
 	$(GATING_REVIEW)/Vtxlc_gating_review_tb | tee $(GATING_REVIEW)/run.log
 	grep -q '^REVIEW PASS' $(GATING_REVIEW)/run.log
 
