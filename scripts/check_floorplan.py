@@ -28,8 +28,12 @@ CHAINS = 8
 RESET_PIPE_FIRST_STAGES = ("core_reset_pipe[0]", "reg_reset_pipe[0]")
 EDGE_LAYERS = {"north": {"M5", "M7"}, "south": {"M5", "M7"}, "west": {"M4", "M6"}}
 
-# Starting utilization recorded for the case in which the capture macros set the core height
-MACRO_CASE_UTILIZATION = None
+# Outline frozen at RTL freeze, and the starting utilization that release
+# 1.3's netlist gives in it. The clock gating took the history line's hold
+# multiplexers out, so the frozen core starts below the 46% target.
+FROZEN_ROWS = 315
+FROZEN_SITES = 6300
+FROZEN_UTILIZATION = 44.7
 
 failures = []
 
@@ -204,22 +208,18 @@ def main():
     rows = round(height / ROW_HEIGHT)
     check(abs(start_macros - MACRO_AREA) < 1.0, f"macro area {start_macros:.1f} um2, planned {MACRO_AREA:.0f}")
     check(rows >= MIN_ROWS, f"core height {height:.2f} um is {rows} rows, at least {MIN_ROWS}")
-    check(abs(rows - max(MIN_ROWS, area_rows)) <= 1,
-          f"core rows {rows}, area rule {area_rows} at {TARGET_UTILIZATION:.0f}% and the {MIN_ROWS}-row minimum")
+    check(rows == FROZEN_ROWS and abs(width - FROZEN_SITES * SITE_WIDTH) < 0.001,
+          f"core {rows} rows and {width / SITE_WIDTH:.0f} sites, frozen at {FROZEN_ROWS} and {FROZEN_SITES} "
+          f"(area rule now {max(MIN_ROWS, area_rows)} rows at {TARGET_UTILIZATION:.0f}%)")
     check(abs(width - ASPECT_RATIO * height) <= SITE_WIDTH, f"core {width:.2f} x {height:.2f} um, ratio {width / height:.3f}")
     check(die.xMin() <= core.xMin() and die.yMin() <= core.yMin() and die.xMax() >= core.xMax() and die.yMax() >= core.yMax(),
           "core lies inside the die")
 
     # Starting utilization
     utilization = 100.0 * (start_cells + start_macros) / (width * height)
-    if area_rows > MIN_ROWS:
-        check(TARGET_UTILIZATION - 1.5 <= utilization <= TARGET_UTILIZATION + 0.5,
-              f"starting utilization {utilization:.1f}%, target {TARGET_UTILIZATION:.0f}%")
-    elif MACRO_CASE_UTILIZATION is None:
-        check(False, f"starting utilization {utilization:.1f}% is set by the capture macros, and no figure is recorded for that case")
-    else:
-        check(abs(utilization - MACRO_CASE_UTILIZATION) <= 1.0,
-              f"starting utilization {utilization:.1f}%, recorded {MACRO_CASE_UTILIZATION:.1f}% where the capture macros set the height")
+    check(abs(utilization - FROZEN_UTILIZATION) <= 1.0,
+          f"starting utilization {utilization:.1f}%, recorded {FROZEN_UTILIZATION:.1f}% in the frozen outline "
+          f"(target {TARGET_UTILIZATION:.0f}%)")
 
     # Macros
     print("macros")
