@@ -106,8 +106,14 @@ foreach iterm $flops {
   $iterm connect [lindex $tap_nets $zone]
 }
 
-# Hang each clock gate on the feed of the nearest tap
-set gate_nets {}
+# Hang the clock gates of each half on a buffer of their own beside the
+# centre buffer, fed from the pin like it. Hung on the feeds of the taps,
+# the 16 gates of the west half loaded its arm so that its tap came 43 ps
+# late on placement parasitics, and every other branch was delayed to match
+# it (run D4). Behind a buffer on each feed, the gates' branches came up to
+# 70 ps after the taps, and cts_finish.tcl can only delay a branch.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set gate_feeds {}
 foreach iterm $gates {
   lassign [[$iterm getInst] getLocation] x y
   set nearest 0
@@ -116,8 +122,12 @@ foreach iterm $gates {
       set nearest $index
     }
   }
+  if {![dict exists $gate_feeds $nearest]} {
+    dict set gate_feeds $nearest [trunk_buffer clock_gate_feed_$nearest $centre \
+      [expr {$trunk_y - ($nearest + 1) * $row_height}] $root_net]
+  }
   $iterm disconnect
-  $iterm connect [lindex $feed_nets $nearest]
+  $iterm connect [dict get $gate_feeds $nearest]
   set output [[$iterm getInst] findITerm GCLK]
   lappend gate_nets [[$output getNet] getName]
 }
@@ -140,8 +150,9 @@ set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$local_roots}"
 # pin gets a buffer 2 um west of it, where every macro's pins face, and
 # cts_finish.tcl delays each buffer to a set lead on the flip-flops. A
 # macro's own clock gate goes 2 um further west and drives the buffer alone,
-# because the gate's ICGx1 gave the macro pin a slew of 380 ps at SS.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+# because the gate's ICGx1 gave the macro pin a slew of 380 ps at SS. The
+# gate takes the SLVT flavor: the capture macros, at the end of the branch,
+# otherwise came 40 to 47 ps after their target lead.
 set memory_net [trunk_buffer clock_trunk_memory $centre [expr {$trunk_y + $row_height}] $root_net]
 set ::sram_feeds {}
 set index 0
@@ -156,6 +167,7 @@ foreach entry $::sram_clock_pins {
     [$buffer findITerm A] connect $memory_net
   } else {
     set gate_inst [$block findInst $gate]
+    $gate_inst swapMaster [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
     set gated_net [[$gate_inst findITerm GCLK] getNet]
     $gated_net setSigType CLOCK
     $iterm disconnect

@@ -376,6 +376,67 @@ proc leakage_undo {mode} {
   }
 }
 
+# Pins over their slew or capacitance limit, as the electrical check of
+# sign-off reads them
+proc leakage_electrical_pins {} {
+  tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
+  set pins {}
+  foreach line [split $text \n] {
+    if {[string match "*VIOLATED*" $line]} {
+      dict set pins [lindex $line 0] 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+# Undo swaps of the batch on nets whose pins went over their slew or
+# capacitance limit, because a slower flavor drives with slower edges
+proc leakage_undo_electrical {} {
+  upvar batch batch frozen frozen
+  set undone 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set revert {}
+    set new 0
+    foreach name [leakage_electrical_pins] {
+      if {[dict exists $::electrical_before $name]} {
+        continue
+      }
+      incr new
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach other [[$iterm getNet] getITerms] {
+        set cell [[$other getInst] getName]
+        if {[dict exists $batch $cell]} {
+          dict set revert $cell 1
+        }
+      }
+    }
+    if {$new == 0} {
+      return $undone
+    }
+    if {[dict size $revert] == 0} {
+      error "$new pins went over their slew or capacitance limit with no swap of the batch on their nets."
+    }
+    foreach name [dict keys $revert] {
+      leakage_swap $name [dict get $batch $name]
+      dict unset batch $name
+      dict set frozen $name 1
+    }
+    incr undone [dict size $revert]
+  }
+  error "Pins stay over their slew or capacitance limit after four passes of undo."
+}
+
+# Note the pins already over a limit before the swaps
+time_functional_mode
+set ::electrical_before {}
+foreach name [leakage_electrical_pins] {
+  dict set ::electrical_before $name 1
+}
+leakage_report "Before: [dict size $::electrical_before] pins over their slew or capacitance limit"
+
 # Swap in batches by slack. Each batch takes every cell whose worst setup
 # slack in the functional mode lies a guard above the floor, one flavor
 # slower, and the guard halves from batch to batch. The shift mode is
@@ -420,7 +481,10 @@ for {set round 1} {1} {incr round} {
       time_shift_mode
       set shift_undone [leakage_undo shift]
       incr undone $shift_undone
-      if {$shift_undone == 0} {
+      time_functional_mode
+      set electrical_undone [leakage_undo_electrical]
+      incr undone $electrical_undone
+      if {$shift_undone == 0 && $electrical_undone == 0} {
         break
       }
       set recheck 1
@@ -459,5 +523,11 @@ foreach name {"func setup" "func hold" "shift setup" "shift hold"} old $before n
     error [format "The swaps left %s at %.1f ps, below %.1f ps." $name $new [expr {min($floor, $old)}]]
   }
 }
+time_functional_mode
+set over [lmap name [leakage_electrical_pins] {expr {[dict exists $::electrical_before $name] ? [continue] : $name}}]
+if {[llength $over]} {
+  error "The swaps left [llength $over] pins over their slew or capacitance limit, first [lindex $over 0]."
+}
+leakage_report "After: no pin over its slew or capacitance limit that was not before"
 file rename -force $written $::env(RESULTS_DIR)/5_route.odb
 leakage_report [format "Leakage recovery took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
