@@ -217,9 +217,9 @@ macros' typical views and are estimates.
      - None in the check. The lead serves the macros' hold and read setup, which sign-off's slack check judges at FF and SS on every macro pin, and the cell count check catches the hold buffers that a lost lead costs.
      - sign-off ``slack``, ``scripts/check_cells.py``
    * - DR34
-     - The section Clock tree still named ten clock gates on the level above the taps. Release 1.3 hangs 22 there and 5 on the SRAM branch, and each history line gate clocks 160 flip-flops over both halves of the history, about 100 um apart.
+     - The section Clock tree still named ten clock gates on the level above the taps. Release 1.3 has 22 register gates and 5 on the SRAM branch, and each history line gate clocks 160 flip-flops over both halves of the history, about 100 um apart.
      - minor
-     - The section gives the gates as built. The history line is gated in groups of eight entries of one kind (``g_square``, ``g_conjugate``), so that no gate's tree spans both halves: with the mixed groups, one history gate's flip-flops spread over 32 ps at SS in development run D3.
+     - The section gives the gates as built. The history line is gated in groups of eight entries of one kind (``g_square``, ``g_conjugate``), so that no gate's tree spans both halves: with the mixed groups, one history gate's flip-flops spread over 32 ps at SS in development run D3. The register gates hang on two buffers beside the centre buffer, not on the feeds, whose load made the tree 20 ps late in run D4.
      - specification, section Clock tree; line FLW-0950 of the clock tree stage
    * - DR35
      - Every gate takes ``test_mode`` as its test enable, which is 1 in scan capture as well as in shift, so no scan pattern observes a gate's enable. With the enable of the last history gate stuck at 0, four entries of the line never load in function while scan passes. Release 1.3 adds 17 such enables.

@@ -403,9 +403,10 @@ of 357 ps. The lead of the SRAM clock on the flip-flops is measured at the
 macro pin with the gate included, so the gate's clock input is about
 170 ps ahead of the flip-flops at SS, and its enable must meet the gate's
 setup within the rest of the cycle. The gates of the history line and the
-pruning table hang on the trunk's level above the taps, like the gates of
-the capture words and the coefficient staging, and their branches are
-balanced with them.
+pruning table hang on the trunk with the gates of the capture words and
+the coefficient staging (section Clock tree), and their branches are
+balanced with them. The SRAM gates are SLVT cells, so that the capture
+memories at the end of the SRAM branch keep most of their lead.
 
 In the shift mode and in scan capture ``test_mode`` is 1, so every gate
 passes every edge. The history line then shifts in every capture cycle,
@@ -610,11 +611,15 @@ placement table. Each tap drives the flip-flops of its zone through
 a local tree from the tree builder, in clusters of at most 24 flip-flops
 within 45 um, which keeps the clock pin slew under 60 ps at TT. The 22
 register clock gates (8 on the history line, 4 on the pruning table, 6 on
-the capture words and 4 on the coefficient staging) hang on the level
-above the taps, in parallel with them, and have local trees of their own.
-Each history line gate clocks the 160 flip-flops of eight entries of one
-kind, squares or conjugates, which are placed apart. The five SRAM gates belong to the SRAM
-branch.
+the capture words and 4 on the coefficient staging) have local trees of
+their own. They hang on two buffers beside the centre buffer, one for the
+gates nearer each feed of the taps, and the pin drives both like the
+centre buffer. Hung on the feeds themselves, the 16 gates of the west half
+loaded its arm so that its tap came 43 ps late on placement parasitics,
+and the tree was balanced to that tap (run D4). Each history line gate
+clocks the 160 flip-flops of eight entries of one kind, squares or
+conjugates, which are placed apart. The five SRAM gates belong to the
+SRAM branch.
 
 The trunk nets are routed on M6 and M7 with 0.16 um wires at 0.072 um
 spacing, and the global router keeps every inner clock net on those two

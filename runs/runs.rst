@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run is at LANES = 4 on 8 threads (E1 on 7, the ECO's stages of E9 to E11 and R15 on 6), timed at SS (0.63 V, 100 C) with
+Every run is at LANES = 4 on 8 threads (E1 on 7, the ECO's stages of E9 to E11 and R15, and E12 to E16, on 6), timed at SS (0.63 V, 100 C) with
 5% derates, 10% on the fakeram macros and the specification's
 uncertainties. Timing before the clock tree uses ideal clocks and
 placement parasitics. The fakeram macros have only typical views, so all
@@ -281,10 +281,120 @@ timing figures are estimates.
      - 0 router, 0 judged
      - 6,983
      - 54,838
+   * - E12
+     - working tree after cf3739b
+     - routed repair with other wires held, forced by a 12 ps hold margin, on R15's release 1.1 database (6 threads): repair took barred HB4xp67 cells, rerun as E13
+     - +32.8
+     - 0
+     - +9.0 ps at FF
+     - 0
+     -
+     -
+     -
+   * - E13
+     - working tree after cf3739b
+     - as E12 with the barred cells applied: 5 hold buffers, 10 nets rerouted, 55,357 wires held, no other net moved (``routed_hold.rst``)
+     - +32.8
+     - 0
+     - +12.2 ps at FF
+     - 0
+     - 0 router
+     -
+     -
+   * - E14
+     - working tree after cf3739b
+     - leakage stage on R15's release 1.1 ``5_route.odb``: no swap, the layout comparison took in the threshold implant layers
+     - +32.8
+     - 0
+     - +9.0 ps at FF
+     - 0
+     -
+     -
+     -
+   * - E15
+     - working tree after cf3739b
+     - leakage stage as E14 with the implant layers left out: standard-cell leakage at TT 137.6 to 37.0 uW, SLVT 20.1 to 3.4% (``leakage.rst``)
+     - +20.0
+     - 0
+     - +11.9 ps at FF
+     - 0
+     -
+     -
+     -
+   * - E16
+     - working tree after cf3739b
+     - leakage stage on E13's repaired database, every wire unchanged
+     - +20.0
+     - 0
+     -
+     - 0
+     -
+     -
+     -
+   * - D1
+     - working tree after cf3739b
+     - release 1.3's RTL to global route, stopped: SRAM gates at the macro pins gave 380 ps of clock slew and capture SRAM clocks 133 to 145 ps after their target (``gating_runs.rst``)
+     - +17.4 (clock tree)
+     - 0
+     - +15.0 ps (clock tree)
+     -
+     -
+     -
+     -
+   * - D2
+     - working tree after cf3739b
+     - SRAM gates ahead of the branch buffers, stopped in global route to add the coefficient memory's gate
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - D3
+     - be33a72
+     - to the routed repair, stopped in the clock balance at 31.4 ps: history gates spanning both halves, skew 52.1 ps before the balance
+     - +12.8 (global route)
+     - 0
+     - +14.3 ps (global route)
+     - 0 (12.17%)
+     -
+     -
+     -
+   * - D4
+     - 52d2146, routed stages of 5fcb3fe
+     - to the final stage and sign-off: skew 24.9 ps after 23 swaps, one hold buffer by the routed repair with 53,958 wires held; clock check failed on insertion (313.5 ps core_clk, 324.7 ps reg_clk) and sign-off on 11 slew misses left by the leakage stage; power 33.6 mW
+     - +20.0
+     - 0
+     - +11.3 ps at FF
+     - 0
+     - 0 router, 0 judged
+     - 6,840
+     - 53,466
+   * - C1 to C3
+     - working tree after 5fcb3fe
+     - clock tree stage alone on D4's placement: the register gates on a buffer per feed (C1), on buffers beside the centre buffer (C2), and SLVT SRAM gates (C3); latest tap 369.2 to 323.9 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R16
+     - 5fcb3fe
+     - release run from a clean checkout, stopped in detailed route once D4 showed the insertion miss
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Runs marked "working tree" used RTL and scripts between two commits, while
 the RTL and flow were still being written; P3 is the first run of committed
-files. Records: ``final_r15.rst`` (R15, release 1.2), ``eco_clip.rst`` (E8 to E11, release 1.2's ECO), ``final_r14.rst`` (R14, release 1.1), ``final_r10.rst`` (R10, release 1.0), ``clock_trunk.rst`` (T1 to T12, R5 to R9, T16, T20, R11 to R13), ``routed_repair.rst`` (E2 to E7), ``lane_zones.rst`` (T6, T13 to T15, T17 to T19),
+files. Records: ``gating_runs.rst`` (D1 to D4, C1 to C3, release 1.3's layout), ``routed_hold.rst`` (E12, E13), ``leakage.rst`` (E14 to E16), ``power.rst`` (power breakdowns), ``mutants_gating.rst``, ``final_r15.rst`` (R15, release 1.2), ``eco_clip.rst`` (E8 to E11, release 1.2's ECO), ``final_r14.rst`` (R14, release 1.1), ``final_r10.rst`` (R10, release 1.0), ``clock_trunk.rst`` (T1 to T12, R5 to R9, T16, T20, R11 to R13), ``routed_repair.rst`` (E2 to E7), ``lane_zones.rst`` (T6, T13 to T15, T17 to T19),
 ``views.rst``, ``mutant_draws.rst``, ``final_r3.rst`` (R3 and R4), ``clock_fixes.rst`` (B1 to B4 and E1),
 ``final_r2.rst`` (R2), ``clock_route.rst`` (R1), ``synthesis.rst`` (S1, S2, recipe and lane count) and
 ``placement.rst`` (P1 to P3). Cell counts and areas leave out the macros, taps and fill.
