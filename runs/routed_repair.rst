@@ -114,7 +114,8 @@ routed, guides included.
 Trial on R10
 ------------
 
-E4 is ``scripts/eco_trial.tcl``. It resizes ``_053560_`` from
+E4 is ``scripts/eco_trial.tcl`` (in the tree up to commit d5a4a1c; it names
+release 1.1's cells, so later trees leave it out). It resizes ``_053560_`` from
 ``NOR2x1_ASAP7_75t_R`` to ``NOR2x2_ASAP7_75t_R`` and ``_053566_``, which
 it drives, from ``AND2x2_ASAP7_75t_R`` to ``AND2x4_ASAP7_75t_R``, and
 puts a ``BUFx2_ASAP7_75t_R`` on ``_011094_`` in front of its two loads.
