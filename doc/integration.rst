@@ -69,13 +69,14 @@ every arc.
    ``txlc_shift_ss.sdc``, ``txlc_shift_ff.sdc``        stand-alone scan shift constraints, one corner each
    ==================================================  ===============================================================
 
-``make views`` writes release 1.1's views to ``build/views/`` and release
-1.2's to ``build/eco/views/``. Release 1.2 changed the routed block by an
-ECO that kept every pin, the pin order and the outline, and its
-``txlc.lef`` and ``txlc_pins.csv`` are equal to release 1.1's byte for
-byte (checked by ``make views``). A top that holds release 1.1 keeps its
-floorplan, LEF and pin placement, and takes release 1.2's Liberty pairs,
-netlist, SPEF, GDS and stand-alone SDC in place of 1.1's.
+Release 1.3 was laid out again from its RTL on release 1.2's outline,
+pins and pin order, and ``make views`` checks that its ``txlc.lef`` and
+``txlc_pins.csv`` are byte-equal to release 1.2's (and so to 1.1's). A top
+that holds release 1.2 keeps its floorplan, LEF and pin placement, and
+takes release 1.3's Liberty pairs, netlist, SPEF, GDS and stand-alone SDC.
+The block's clock arrivals, scan chain lengths and power change, as the
+sections below give. The function at the ports and registers is release
+1.2's.
 
 Read each corner's models as a pair, after the standard-cell libraries of
 that corner: the plain model with ``read_liberty -max`` and the ``_early``

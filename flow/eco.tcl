@@ -62,11 +62,23 @@ foreach clock {core_clk reg_clk} {
 }
 set failing [check_modes "Routed"]
 
+# Count the pins over their slew or capacitance limit, which placement's
+# estimate can miss on a long net: run R17 left 34 loads of one 112-pin
+# select net at up to 343 ps against 320 ps
+proc electrical_pins {title} {
+  time_functional_mode
+  tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
+  set count [llength [lsearch -all [split $text \n] *VIOLATED*]]
+  utl::report "$title: $count pins over their slew or capacitance limit"
+  return $count
+}
+set over [electrical_pins "Routed"]
+
 # Pass the database on when nothing misses
 set nets_file $::env(RESULTS_DIR)/5_4_eco_nets.txt
 set repaired $::env(RESULTS_DIR)/5_4_repaired.odb
-if {!$failing} {
-  utl::report "No setup or hold slack below the margins on the routed database, nothing to repair."
+if {!$failing && $over == 0} {
+  utl::report "No setup or hold slack below the margins and no slew or capacitance miss on the routed database, nothing to repair."
   close [open $nets_file w]
   orfs_write_db $repaired
   exit
@@ -84,6 +96,8 @@ remove_fillers
 # design is loaded here without the flow's list of barred cells, so the
 # list is applied before the repair, or hold repair takes HB4xp67 cells.
 set_dont_use $::env(DONT_USE_CELLS)
+time_functional_mode
+repair_design -verbose
 time_shift_mode
 repair_timing -hold -hold_margin $hold_margin -verbose
 time_functional_mode
@@ -116,3 +130,4 @@ check_placement
 orfs_write_db $repaired
 read_routed_parasitics $repaired 5_4_eco_after
 check_modes "Repaired"
+electrical_pins "Repaired"
