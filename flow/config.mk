@@ -43,11 +43,6 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
-# Repair slew to 20% under the limits from placement on. Routed, a 112-pin
-# select net of the capture's read multiplexer that placement had buffered
-# to the limit reached 342 ps against 320 ps (run R17), and on the routed
-# block only a buffer mends it, whose route a held neighbour can block.
-export SLEW_MARGIN = 20
 
 # Clock tree
 # Timing from the clock tree on uses both corners: setup at SS, hold at FF.

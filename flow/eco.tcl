@@ -60,64 +60,6 @@ unset_timing_derate
 foreach clock {core_clk reg_clk} {
   balance_clock $clock $::env(ECO_CLOCK_SKEW_GOAL) $balance_report
 }
-
-# Pins over their slew or capacitance limit in the functional mode
-proc electrical_pins {} {
-  time_functional_mode
-  tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
-  set pins {}
-  foreach line [split $text \n] {
-    if {[string match "*VIOLATED*" $line]} {
-      lappend pins [lindex $line 0]
-    }
-  }
-  return $pins
-}
-
-# Mend slew and capacitance misses by swapping each driver to its faster
-# flavor of the same layout (RVT to LVT, LVT to SLVT), which moves no wire.
-# Placement's estimate missed one 112-pin select net of the capture's read
-# multiplexer in run R17 (up to 342 ps against 320 ps at FF), and buffering
-# it here would route a large net between held wires.
-proc mend_electrical {} {
-  set block [ord::get_db_block]
-  set swapped 0
-  for {set pass 1} {$pass <= 4} {incr pass} {
-    set drivers {}
-    foreach name [electrical_pins] {
-      set iterm [sta::sta_to_db_pin [get_pins $name]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set net [$iterm getNet]
-      set driver [$net getFirstOutput]
-      if {$driver ne "NULL" && [$net getSigType] ne "CLOCK"} {
-        dict set drivers [[$driver getInst] getName] 1
-      }
-    }
-    set changed 0
-    foreach name [dict keys $drivers] {
-      set master [[[$block findInst $name] getMaster] getName]
-      set faster [string map {_ASAP7_75t_L _ASAP7_75t_SL _ASAP7_75t_R _ASAP7_75t_L} $master]
-      if {$faster eq $master || [[ord::get_db] findMaster $faster] eq "NULL"} {
-        continue
-      }
-      replace_cell [sta::find_instance $name] [lindex [get_lib_cells */$faster] 0]
-      utl::report "Electrical repair: $name $master -> $faster"
-      incr changed
-    }
-    incr swapped $changed
-    if {$changed == 0} {
-      break
-    }
-  }
-  return $swapped
-}
-
-set over_before [llength [electrical_pins]]
-set swaps [mend_electrical]
-set over [llength [electrical_pins]]
-utl::report "Routed: $over_before pins over their slew or capacitance limit, $over after $swaps driver swaps"
 set failing [check_modes "Routed"]
 
 # Pass the database on when nothing misses
@@ -174,4 +116,3 @@ check_placement
 orfs_write_db $repaired
 read_routed_parasitics $repaired 5_4_eco_after
 check_modes "Repaired"
-utl::report "Repaired: [llength [electrical_pins]] pins over their slew or capacitance limit"
