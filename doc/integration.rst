@@ -118,16 +118,44 @@ each rail at a 21.6 um pitch (VDD at y = 10.8 um + k x 21.6 um, VSS
 124 points on VDD and 128 on VSS. Your M8 straps must cross the M7 straps
 there, or closer together. A coarser top grid raises the block's drop.
 
-.. table:: Supply figures of run R6 (estimates: typical-only SRAM views)
+.. table:: Supply figures (estimates: typical-only SRAM views)
 
    ==========================================  ===========================================
    Figure                                      Value
    ==========================================  ===========================================
-   Power on the sustained workload, TT         49.2 mW, of it 21.9 mW in the macros
-   Current at 0.7 V                            about 70 mA
-   Static drop of the block, VDD / VSS         0.97% (6.8 mV) / 1.28% (8.9 mV)
-   Left for the top's grid, VDD / VSS          2.0% / 1.7% of the 3% per rail
+   Power on the sustained workload, TT         33.5 mW by sign-off (run R17), of it 6.9 mW
+                                               the drop analysis' fixed macro figures
+   Static drop of the block, VDD / VSS         0.91% (6.3 mV), worst rail
    ==========================================  ===========================================
+
+The block's power changes with what it does, because release 1.3 gates
+the clocks of its SRAMs, its history line and its pruning table. The
+project's own estimate (``make mode-power``: a gate-level run of the final
+netlist, activity cut to the active window, TT with the routed parasitics,
+no glitches and no fixed macro figures) gives these figures for run R17,
+whose layout differs from the release's only in the routed repair and the
+leakage stage.
+
+.. table:: Own power estimate per mode, run R17, TT (mW)
+
+   ========================================  ========  ==========================================
+   Activity                                  Total     Capture unit (three memories)
+   ========================================  ========  ==========================================
+   Sustained workload, one sample per 8      30.5      0.58 (0.13 each, no capture running)
+   cycles, no capture
+   Capture run at 122.88 MS/s, from the      31.8      0.95 (0.21 each)
+   first to the last capture write
+   ========================================  ========  ==========================================
+
+A running capture adds about 0.4 mW in the capture unit. The rest of the
+gap between the two runs comes from their different stream data and
+cadence, not from the capture. Release 1.2, whose SRAMs were clocked in
+every cycle, gave 45.8 mW on the workload and 47.2 mW on the capture run
+by the same script. The saving rests on the fakeram Liberty, which charges
+1.345 pJ on every clock edge of a macro and almost nothing for an access.
+A compiled SRAM whose Liberty charges a deselected cycle less than a
+selected one would show a smaller saving, and a top should budget the
+macros from its own SRAM views.
 
 The worst drop of both rails sits near the north edge above the ring
 macro, 11.6 um beyond the last row of VDD feed points.
@@ -145,33 +173,30 @@ Both enter on the west edge, ``core_clk`` at its middle. Inside the block
 trees, and the SRAM clock pins are clocked ahead of the flip-flops to
 cover the macros' hold.
 
-.. table:: Clock arrivals of release 1.2 (run R15), routed (latest and median from ``scripts/check_clock.tcl`` without derates, mean from sign-off)
+.. table:: Clock arrivals of release 1.3 (run R17), routed (latest and median from ``scripts/check_clock.tcl`` without derates, mean from sign-off)
 
    ============  =======================  =======================  ============================
    Clock         Latest flip-flop, SS/FF  Median, SS/FF            Mean used by the port
                                                                    budgets, SS/TT/FF
    ============  =======================  =======================  ============================
-   ``core_clk``  292.7 / 198.3 ps         281.7 / 183.6 ps         277.2 / 214.3 / 180.5 ps
-   ``reg_clk``   275.2 / 178.0 ps         269.7 / 172.5 ps         266.4 / 204.5 / 170.4 ps
+   ``core_clk``  276.1 / 183.7 ps         263.9 / 171.5 ps         257.8 / 199.1 / 168.4 ps
+   ``reg_clk``   275.0 / 177.0 ps         268.2 / 171.9 ps         265.6 / 203.9 / 170.0 ps
    ============  =======================  =======================  ============================
 
-The ``core_clk`` flip-flops spread over 23.6 ps at SS and 25.2 ps at FF
-(goal 30 ps). Release 1.1 (run R14) had 23.9 and 24.8 ps and a mean
-``core_clk`` arrival of 276.6 / 213.9 / 180.2 ps, 0.6 ps or less earlier
-than release 1.2's, because the ECO added one flip-flop to a leaf and
-rerouted it. Release 1.0 (run R10) spread over 32.3 and 31.1 ps, and
-its mean ``core_clk`` arrival was 271.8 / 211.1 / 178.7 ps, so a top
-balanced to 1.0's views sees the block's flip-flops about 5 ps later at
-SS with 1.1. The SRAM clock pins arrive 58 to 77 ps ahead of the
-flip-flops' median at SS and 39 to 49 ps at FF, on purpose, to cover the
-macros' hold. The block's internal hold margin at FF is +8.9 ps in both
-modes in release 1.2 (+8.8 ps in 1.1), from sign-off.
+The ``core_clk`` flip-flops spread over 24.5 ps at SS and 23.6 ps at FF
+(goal 30 ps). Release 1.3's mean ``core_clk`` arrival is 19.4 ps earlier
+at SS than release 1.2's (277.2 / 214.3 / 180.5 ps in run R15), because
+its clock gates left the trunk's feeds, so a top balanced to release
+1.2's views must move its clock to the block by that much. The SRAM clock
+pins arrive 53.5 to 59.0 ps ahead of the flip-flops' median at SS and 28.8
+to 42.2 ps at FF, on purpose, to cover the macros' hold. The block's
+internal hold margin at FF is +13.3 ps in both modes, from sign-off.
 
 Treat the mean arrival in the table as the block's clock latency when you
 balance your tree: the port budgets below count from it, so your
 flip-flops that talk to the block must see their clock at the block's pin
 plus that latency. A copy inside a hierarchy can lose a few picoseconds
-of hold against the block timed alone, and the block leaves 8.9 ps at FF,
+of hold against the block timed alone, and the block leaves 13.3 ps at FF,
 so time the top flat with the block's netlist and SPEF, or keep that
 margin in your own paths.
 
@@ -239,20 +264,19 @@ lockup latch (``DLLx1`` on ``reg_clk``). No chain ends on a
 synchronizer's first stage, and the reset synchronizers stay out of the
 chains, bypassed by ``test_mode``.
 
-.. table:: Scan chains of release 1.2 (``scripts/scan_shift.py`` on the final netlist of run R15)
+.. table:: Scan chains of release 1.3 (``scripts/scan_shift.py`` on the final netlist of run R17)
 
    =======  =================================  =============  ================================
    Chain    Flip-flops                         Output         First and last element
    =======  =================================  =============  ================================
-   0        604 (79 on ``reg_clk``, a latch)   not inverted   ``u_reg_port.reg_rdata[18]``,
-                                                              ``g_lane[1].u_lane.iq_high[14]``
-   3        604                                not inverted   by location, see the run record
-   1, 2,    603 each                           inverted       by location, see the run record
-   4 to 7
+   0        604 (79 on ``reg_clk``, a latch)   not inverted   ``u_reg_port.address_hold[15]``,
+                                                              ``g_lane[1].u_lane.coefficient_lane[22]``
+   1        604                                not inverted   by location, see the run record
+   2 to 7   603 each                           inverted       by location, see the run record
    =======  =================================  =============  ================================
 
-Release 1.2's STATUS bit 4 is the one flip-flop added to chain 3, after
-STATUS bit 3. In release 1.1 chain 3 has 603 flip-flops and an inverted
-output, like chains 1 and 2. Shift a chain for as many cycles as it has
-flip-flops (604 for chains 0 and 3 of release 1.2) before its first bit
-appears at ``scan_out[i]``.
+Release 1.3 has 4,826 scan flip-flops, and its chains were stitched anew,
+so chain 1 has 604 flip-flops and chain 3 603 (release 1.2: chains 0 and
+3 had 604). Chain 7 ends on a history flip-flop behind a clock gate,
+which ``test_mode`` opens. Shift a chain for as many cycles as it has
+flip-flops before its first bit appears at ``scan_out[i]``.

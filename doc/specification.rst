@@ -700,4 +700,8 @@ residual word's clock gate loads that word half a cycle early with the
 same value, because the residual register changes only on rising edges.
 The argument for each, and a cycle-by-cycle comparison of the design and
 the mutant under random legal traffic that found no difference, are in
-the run record of mutant draws 2 to 5. Neither is a formal proof.
+the run record of mutant draws 2 to 5. Neither is a formal proof. The
+clock gates of release 1.3 add survivors of the same kind: the carrier
+memories' gate held open and the ring memory's enable held high pass
+clock edges at which the chip enable is low, which no output shows
+(runs/mutants_gating.rst).

@@ -269,3 +269,51 @@ buffers go to the unit whose register they feed, and logic whose fan-out
 reaches several units goes to the unit that drives it. No saving from a
 clock gate was simulated. The workload starts no capture, so the capture
 figures are those of an idle capture unit.
+
+Release 1.3 against release 1.2
+-------------------------------
+
+Release 1.3 gates the clocks of the five SRAMs, the history line and the
+pruning table (*TXLC specification*, section Clock gating), and its
+leakage stage moves logic cells to slower flavors on the routed block.
+Run R17 laid it out from commit c9f7dd6, and its sign-off power check gave
+33.5 mW on the same workload, corner and method as R15's 49.2 mW.
+``power_r17.txt`` is this script's output on R17's sign-off folder.
+
+.. code-block:: text
+
+   power_mw = 33.468   (R15: 49.212)
+   clock_power_mw = 3.177   sequential_power_mw = 5.932   combinational_power_mw = 13.773
+   macro_power_mw = 9.916 (6.900 of it power.macro_mw)   leakage_power_mw = 0.696
+
+.. table:: Power by group on the workload, TT (mW; macro figures are estimates)
+
+   ==========================  ======  ======  =======
+   Group                       R15     R17     Change
+   ==========================  ======  ======  =======
+   Clock network               4.159   3.152   -1.007
+   Registers                   7.958   5.932   -2.026
+   Combinational logic         15.047  13.773  -1.274
+   Macros                      14.362  3.016   -11.346
+   Leakage, every cell         0.787   0.696   -0.091
+   ``power.macro_mw``          6.900   6.900   0
+   Total                       49.212  33.468  -15.744
+   ==========================  ======  ======  =======
+
+The macros give most of the saving. The three capture memories draw
+0.139 mW each, their leakage and the clock edges of the register
+accesses, and the ring memory 0.722 mW against 2.997 mW. The coefficient
+memory is read in 82% of the workload's cycles and keeps 2.520 mW. The
+history's flip-flops fall from 2.067 to 0.633 mW, since its eight gates are
+open in 10.2% of the cycles, and the pruning table's four gates are open in
+0.5%, so the crossbar's registers fall from 0.854 to 0.421 mW. The clock
+network loses the leaf buffers below the history and table gates. Most of
+the logic's 1.3 mW comes from the 1,280 hold multiplexers of the history,
+which its gates made unnecessary. The leakage stage cut the standard
+cells' leakage at TT from 131.0 to 46.1 uW, which is 0.1 mW of the
+total, because the five macros' 644.5 uW of leakage stays.
+
+A fakeram macro's Liberty charges 1.345 pJ on every edge of its clock pin
+and almost nothing for an access, so the macros' saving is that of the
+model. A compiled SRAM whose Liberty charges a deselected cycle less than
+a selected one would show a smaller saving.

@@ -383,18 +383,58 @@ timing figures are estimates.
      -
    * - R16
      - 5fcb3fe
-     - release run from a clean checkout, stopped in detailed route once D4 showed the insertion miss
+     - release run from a clean checkout, stopped in detailed route once D4 showed the insertion miss; R18 (47e1b36) was stopped in detailed route once E17 had failed, and R19 (2cd8898) in floorplan once E18 had
      -
      -
      -
      -
+     -
+     -
+     -
+   * - R17
+     - c9f7dd6 (release 1.3)
+     - make signoff from a clean checkout, then --release: SIGNOFF FAIL on electrical alone (27 passed; --release 28 passed), every own script passed; power 33.5 mW; views at the commit stopped on the SS shift model (``final_r17.rst``)
+     - +20.0
+     - 0
+     - +13.3 ps at FF (func and shift)
+     - 0 (11.97%)
+     - 0 router, 0 judged
+     - 6,868
+     - 53,881
+   * - E17
+     - 47e1b36
+     - routed repair with ``repair_design`` on a copy of R17's routed database: one buffer on the 112-pin select net, its route between the held wires left 7 markers and the stage stopped
+     - +39.8
+     - 0
+     - +8.3 ps at FF
+     - 0
+     - 7 router
+     -
+     -
+   * - E18
+     - 2cd8898
+     - routed repair with driver swaps for slew on the same copy: the driver to SLVT, 34 pins over the slew limit, then 33
+     - +39.8
+     - 0
+     - +8.3 ps at FF
+     - 0
+     - 0 router
+     -
+     -
+   * - R20
+     - 37ac8c7
+     - make signoff from a clean checkout with a 20% slew margin from placement: 44 pins over the slew limit at FF, and a ``reg_clk`` leaf at 87.6 ps of clock pin slew after a balance swap; the flow went back to c9f7dd6's scripts
+     - +20.0
+     - 0
+     - +7.3 ps (leakage stage)
+     - 0 (11.99%)
      -
      -
      -
 
 Runs marked "working tree" used RTL and scripts between two commits, while
 the RTL and flow were still being written; P3 is the first run of committed
-files. Records: ``gating_runs.rst`` (D1 to D4, C1 to C3, release 1.3's layout), ``routed_hold.rst`` (E12, E13), ``leakage.rst`` (E14 to E16), ``power.rst`` (power breakdowns), ``mutants_gating.rst``, ``final_r15.rst`` (R15, release 1.2), ``eco_clip.rst`` (E8 to E11, release 1.2's ECO), ``final_r14.rst`` (R14, release 1.1), ``final_r10.rst`` (R10, release 1.0), ``clock_trunk.rst`` (T1 to T12, R5 to R9, T16, T20, R11 to R13), ``routed_repair.rst`` (E2 to E7), ``lane_zones.rst`` (T6, T13 to T15, T17 to T19),
+files. Records: ``final_r17.rst`` (R17, release 1.3, E17, E18, R20), ``gating_runs.rst`` (D1 to D4, C1 to C3, release 1.3's layout), ``routed_hold.rst`` (E12, E13), ``leakage.rst`` (E14 to E16), ``power.rst`` (power breakdowns), ``mutants_gating.rst``, ``final_r15.rst`` (R15, release 1.2), ``eco_clip.rst`` (E8 to E11, release 1.2's ECO), ``final_r14.rst`` (R14, release 1.1), ``final_r10.rst`` (R10, release 1.0), ``clock_trunk.rst`` (T1 to T12, R5 to R9, T16, T20, R11 to R13), ``routed_repair.rst`` (E2 to E7), ``lane_zones.rst`` (T6, T13 to T15, T17 to T19),
 ``views.rst``, ``mutant_draws.rst``, ``final_r3.rst`` (R3 and R4), ``clock_fixes.rst`` (B1 to B4 and E1),
 ``final_r2.rst`` (R2), ``clock_route.rst`` (R1), ``synthesis.rst`` (S1, S2, recipe and lane count) and
 ``placement.rst`` (P1 to P3). Cell counts and areas leave out the macros, taps and fill.
