@@ -29,7 +29,7 @@ SYNTH_INPUTS := $(RTL) constraints/func.sdc
 FLOORPLAN_INPUTS := flow/floorplan_size.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pin_order.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_INPUTS := flow/cts_prepare.tcl flow/clock_trunk.tcl flow/cts_finish.tcl flow/timing_modes.tcl constraints/func.sdc constraints/shift.sdc
-GRT_INPUTS := flow/route_report.tcl
+GRT_INPUTS := flow/route_report.tcl flow/grt_electrical.tcl
 ROUTE_INPUTS := flow/detail_route_prepare.tcl
 ECO_INPUTS := flow/eco.tcl flow/extract.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/timing_modes.tcl scripts/compare_wires.tcl constraints/func.sdc constraints/shift.sdc
 LEAKAGE_INPUTS := flow/leakage.tcl flow/extract.tcl flow/clock_balance.tcl flow/timing_modes.tcl scripts/compare_wires.tcl constraints/func.sdc constraints/shift.sdc
@@ -100,9 +100,17 @@ $(WORK)/cts.stamp: $(WORK)/place.stamp FORCE
 	$(call stage,cts,$(RESULTS)/4_cts.odb,--section "Clock tree" --text "$(LATE_CORNERS)" $(CTS_INPUTS) $(WORK)/place.stamp,\
 		$(ORFS_LATE) clean_cts && $(ORFS_LATE) do-cts)
 
+# Stop ahead of detailed routing on any pin that the routed wire would take
+# over its Liberty slew or capacitance limit, one corner a session.
+# $(call grt_electrical,CORNER)
+grt_electrical = rm -f $(RESULTS)/5_1_grt_electrical_$(1).pass && \
+	$(ORFS) CORNERS=$(1) run RUN_SCRIPT=$(CURDIR)/flow/grt_electrical.tcl RUN_LOG_NAME_STEM=5_1_grt_electrical_$(1) && \
+	[ -f $(RESULTS)/5_1_grt_electrical_$(1).pass ]
+
 $(WORK)/grt.stamp: $(WORK)/cts.stamp FORCE
 	$(call stage,grt,$(RESULTS)/5_1_grt.odb,--section "Global route" $(GRT_INPUTS) $(WORK)/cts.stamp,\
-		$(ORFS_LATE) clean_route && $(ORFS_LATE) do-grt && $(PYTHON) scripts/check_overflow.py $(LOGS)/5_1_grt.log)
+		$(ORFS_LATE) clean_route && $(ORFS_LATE) do-grt && $(PYTHON) scripts/check_overflow.py $(LOGS)/5_1_grt.log && \
+		$(call grt_electrical,slow) && $(call grt_electrical,fast))
 
 $(WORK)/route.stamp: $(WORK)/grt.stamp FORCE
 	$(call stage,route,$(RESULTS)/5_3_fillcell.odb,--section "Detailed route and fill" $(ROUTE_INPUTS) $(WORK)/grt.stamp,\

@@ -28,6 +28,12 @@ if {![info exists ::env(TXLC_TEST_PORTS_FREE)]} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Electrical
+# Split every net over 64 loads in placement's repair. One 112-load select
+# along a memory's pin edge was buffered to placement's estimate and broke
+# the slew limit once routed (run R17).
+set_max_fanout 64 [current_design]
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

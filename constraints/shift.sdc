@@ -18,14 +18,20 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
-# Select the scan inputs of every flip-flop for shifting.
-set_case_analysis 1 [get_ports scan_en]
-# Bypass the reset synchronizers and open the clock gates' test enables.
+# Hold scan enable at the scan flip-flops' SE pins and leave the port free.
+# The clock gates take scan enable as their test enable, and OpenSTA passes
+# no clock edge through an ASAP7 ICG whose SE is held at 1, so a case on the
+# port would leave every flip-flop behind a gate untimed in a stock session.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "direction == input && lib_pin_name == SE"]
+# Bypass the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
+
+# Electrical
+set_max_fanout 64 [current_design]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay

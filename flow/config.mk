@@ -72,6 +72,12 @@ export SKIP_REPORT_METRICS = 1
 
 # Global route
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl
+# grt_electrical.tcl scales the slew that each wire adds past its driver by
+# the routed to global-route ratio of run R17's read select, and holds the
+# load of each driver to its limit as routed wires came out no heavier.
+export GRT_WIRE_SLEW_RATIO = 1.7
+export GRT_CAPACITANCE_RATIO = 1.0
+export GRT_CHECK_COUNT = 3000
 
 # Detailed route and fill
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_prepare.tcl

@@ -190,9 +190,12 @@ set_clock_uncertainty -setup 150 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
 # Test controls
-# Select the scan input of every flip-flop for shifting.
-set_case_analysis 1 [get_ports scan_en]
-# Bypass the reset synchronizers and open the clock gates' test enables.
+# Hold scan enable at the scan flip-flops' SE pins and leave the port free.
+# The clock gates take scan enable as their test enable, and OpenSTA passes
+# no clock edge through an ASAP7 ICG whose SE is held at 1, so a case on the
+# port would leave every flip-flop behind a gate untimed.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "direction == input && lib_pin_name == SE"]
+# Bypass the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads

@@ -4,6 +4,8 @@
 # hold repair also sees the shift paths
 proc time_functional_mode {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
+  # Take off the shift mode's case on the scan flip-flops' SE pins
+  unset_case_analysis [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "direction == input && lib_pin_name == SE"]
   # Zero the shift mode's budgets on the raw resets, which the functional SDC
   # bounds by set_max_delay alone. OpenSTA cannot unset an input delay that
   # has a reference pin.

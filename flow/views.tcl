@@ -74,10 +74,12 @@ switch -- $mode {
   shift {
     create_clock -name core_clk -period 10000 [get_ports core_clk]
     create_clock -name reg_clk -period 10000 [get_ports reg_clk]
-    # Leave test mode free: OpenSTA passes no rising edge through an ASAP7
-    # ICG whose test enable is held at 1, so a chain that ends behind a clock
-    # gate lost its scan_out arc (chain 7 of run R17)
-    set_case_analysis 1 [get_ports scan_en]
+    # Hold scan enable at the scan flip-flops' SE pins, as the shift SDC
+    # does. OpenSTA passes no clock edge through an ASAP7 ICG whose test
+    # enable is held at 1, so a case on the port would drop every arc that
+    # starts or ends behind a clock gate (chain 7 of run R17).
+    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "direction == input && lib_pin_name == SE"]
+    set_case_analysis 1 [get_ports test_mode]
     set view shift_$corner
   }
   default {

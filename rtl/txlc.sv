@@ -217,7 +217,7 @@ module txlc #(
   txlc_ring u_ring (
     .clock        (core_clk),
     .reset        (core_reset),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .car1_data    (car1_data),
     .car2_data    (car2_data),
     .take         (take),
@@ -231,7 +231,7 @@ module txlc #(
   txlc_history u_history (
     .clock             (core_clk),
     .reset             (core_reset),
-    .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .car1_aligned      (car1_aligned),
     .car2_aligned      (car2_aligned),
     .shift             (history_shift),
@@ -246,7 +246,7 @@ module txlc #(
   ) u_crossbar (
     .clock              (core_clk),
     .reset              (core_reset),
-    .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .access_pending     (access_pending),
     .square_history     (square_history),
     .conjugate_history  (conjugate_history),
@@ -269,7 +269,7 @@ module txlc #(
   ) u_coef (
     .clock          (core_clk),
     .reset          (core_reset),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .access_pending (access_pending),
     .read           (coef_read),
     .phase          (coef_phase),
@@ -334,7 +334,7 @@ module txlc #(
   txlc_capture u_capture (
     .clock           (core_clk),
     .reset           (core_reset),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .start           (capture_start),
     .gap             (gap),
     .take            (take),

@@ -3,7 +3,7 @@
 module txlc_capture (
   input  logic        clock,
   input  logic        reset,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [3:0]  gap,
   input  logic        take,
@@ -59,12 +59,16 @@ module txlc_capture (
   logic         read_car1;
   logic         read_car2;
   logic         read_residual;
-  logic [1:0]   read_memory_held;
-  logic [1:0]   read_slot_held;
+  logic [3:0]   car1_take;
+  logic [3:0]   car2_take;
+  logic [3:0]   residual_take;
+  logic [3:0]   car1_take_held;
+  logic [3:0]   car2_take_held;
+  logic [3:0]   residual_take_held;
   logic [127:0] car1_read_data;
   logic [127:0] car2_read_data;
   logic [127:0] residual_read_data;
-  logic [127:0] selected_word;
+  logic [3:0][31:0] slice_data;
   logic         carrier_ram_enable;
   logic         residual_ram_enable;
   logic         car1_ram_clock;
@@ -168,14 +172,14 @@ module txlc_capture (
     txlc_clock_gate u_carrier_gate (
       .clock       (clock),
       .enable      (carrier_store && carrier_index[1:0] == 2'(s)),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clock (carrier_clock[s])
     );
 
     txlc_clock_gate u_residual_gate (
       .clock       (clock),
       .enable      (residual_store && residual_index[1:0] == 2'(s)),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clock (residual_clock[s])
     );
 
@@ -215,21 +219,21 @@ module txlc_capture (
   txlc_clock_gate u_car1_ram_gate (
     .clock       (clock),
     .enable      (carrier_ram_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clock (car1_ram_clock)
   );
 
   txlc_clock_gate u_car2_ram_gate (
     .clock       (clock),
     .enable      (carrier_ram_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clock (car2_ram_clock)
   );
 
   txlc_clock_gate u_residual_ram_gate (
     .clock       (clock),
     .enable      (residual_ram_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clock (residual_ram_clock)
   );
 
@@ -261,19 +265,28 @@ module txlc_capture (
   );
 
   // Pick the sample from the word read in the previous cycle
+  // The select is held as one flip-flop per memory and 32-bit slice, each
+  // with 32 loads beside that slice's read pins. A single decoded select drove
+  // 112 loads along the residual memory's pin edge and broke the slew limit
+  // after routing (run R17).
+  for (genvar s = 0; s < 4; s++) begin : g_take
+    assign car1_take[s] = read_memory == 2'd0 && read_slot == 2'(s);
+    assign car2_take[s] = read_memory == 2'd1 && read_slot == 2'(s);
+    assign residual_take[s] = read_memory[1] && read_slot == 2'(s);
+  end
+
   always_ff @(posedge clock) begin
-    read_memory_held <= read_memory;
-    read_slot_held <= read_slot;
+    car1_take_held <= car1_take;
+    car2_take_held <= car2_take;
+    residual_take_held <= residual_take;
   end
 
-  always_comb begin
-    case (read_memory_held)
-      2'd0: selected_word = car1_read_data;
-      2'd1: selected_word = car2_read_data;
-      default: selected_word = residual_read_data;
-    endcase
+  for (genvar s = 0; s < 4; s++) begin : g_slice
+    assign slice_data[s] = ({32{car1_take_held[s]}} & car1_read_data[32*s +: 32])
+                         | ({32{car2_take_held[s]}} & car2_read_data[32*s +: 32])
+                         | ({32{residual_take_held[s]}} & residual_read_data[32*s +: 32]);
   end
 
-  assign read_data = selected_word[32*read_slot_held +: 32];
+  assign read_data = slice_data[0] | slice_data[1] | slice_data[2] | slice_data[3];
 
 endmodule

@@ -5,7 +5,7 @@ module txlc_coef #(
 ) (
   input  logic                   clock,
   input  logic                   reset,
-  input  logic                   test_mode,
+  input  logic                   scan_en,
   input  logic                   access_pending,
   input  logic                   read,
   input  logic [2:0]             phase,
@@ -33,7 +33,7 @@ module txlc_coef #(
     txlc_clock_gate u_stage_gate (
       .clock       (clock),
       .enable      (stage_write[l] || reset),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clock (stage_clock[l])
     );
 
@@ -68,7 +68,7 @@ module txlc_coef #(
   txlc_clock_gate u_ram_gate (
     .clock       (clock),
     .enable      (read || access_pending),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clock (ram_clock)
   );
 

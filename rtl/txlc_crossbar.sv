@@ -5,7 +5,7 @@ module txlc_crossbar #(
 ) (
   input  logic                       clock,
   input  logic                       reset,
-  input  logic                       test_mode,
+  input  logic                       scan_en,
   input  logic                       access_pending,
   input  logic [31:0][19:0]          square_history,
   input  logic [31:0][19:0]          conjugate_history,
@@ -36,7 +36,7 @@ module txlc_crossbar #(
     txlc_clock_gate u_table_gate (
       .clock       (clock),
       .enable      (access_pending || reset),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clock (table_clock)
     );
 

@@ -3,7 +3,7 @@
 module txlc_history (
   input  logic              clock,
   input  logic              reset,
-  input  logic              test_mode,
+  input  logic              scan_en,
   input  logic [31:0]       car1_aligned,
   input  logic [31:0]       car2_aligned,
   input  logic              shift,
@@ -120,7 +120,7 @@ module txlc_history (
     txlc_clock_gate u_line_gate (
       .clock       (clock),
       .enable      (shift),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clock (line_clock)
     );
 
@@ -138,7 +138,7 @@ module txlc_history (
     txlc_clock_gate u_line_gate (
       .clock       (clock),
       .enable      (shift),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clock (line_clock)
     );
 

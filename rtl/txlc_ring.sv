@@ -3,7 +3,7 @@
 module txlc_ring (
   input  logic        clock,
   input  logic        reset,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic [31:0] car1_data,
   input  logic [31:0] car2_data,
   input  logic        take,
@@ -70,7 +70,7 @@ module txlc_ring (
   txlc_clock_gate u_ram_gate (
     .clock       (clock),
     .enable      (ram_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clock (ram_clock)
   );
 

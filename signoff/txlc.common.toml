@@ -45,8 +45,8 @@ reason = "Request and acknowledge of the register port, each through a two flip-
 [[crossing]]
 scheme = "other"
 from = ["u_reg_port.address_hold"]
-to = ["u_capture.read_memory_held", "u_capture.read_slot_held"]
-reason = "The capture read's memory and slot selects are registered in every core_clk cycle from the address hold, which is stable from the request until the acknowledge. The registered selects are used only when the access completes (pending and capture_wait), two or more core_clk cycles after the synchronized request."
+to = ["u_capture.car1_take_held", "u_capture.car2_take_held", "u_capture.residual_take_held"]
+reason = "The capture read's select, one flip-flop per memory and 32-bit slice, is registered in every core_clk cycle from the address hold, which is stable from the request until the acknowledge. The registered select is used only when the access completes (pending and capture_wait), two or more core_clk cycles after the synchronized request."
 
 [[crossing]]
 scheme = "qualified"
