@@ -321,31 +321,23 @@ and never with the address or data of the request after it.
 
 .. table:: Modes
 
-   ========  ===========  =============  =======================================================
-   Mode      ``scan_en``  ``test_mode``  Clocks
-   ========  ===========  =============  =======================================================
-   func      0            0              ``core_clk`` 941.176 ps, ``reg_clk`` 5 ns, asynchronous
-   shift     1            1              both clock ports at 10 ns in phase, from the tester
-   ========  ===========  =============  =======================================================
+   ============  ===========  =============  =======================================================
+   Mode          ``scan_en``  ``test_mode``  Clocks
+   ============  ===========  =============  =======================================================
+   func          0            0              ``core_clk`` 941.176 ps, ``reg_clk`` 5 ns, asynchronous
+   shift         1            1              both clock ports at 10 ns in phase, from the tester
+   scan capture  0            1              single pulses from the tester (section Test)
+   ============  ===========  =============  =======================================================
 
-Full scan uses eight chains of equal length within one flip-flop.
-Flip-flops are swapped to scan cells after floorplan and stitched by
-location after global placement. The ``reg_clk`` flip-flops lead one chain
-and a lockup latch follows them. The reset synchronizer flip-flops stay out
-of the chains, and ``test_mode`` bypasses them. The two reset pipeline
-flip-flops behind each synchronizer are ordinary scan flip-flops in the
-chains. No chain ends on a
-synchronizer's first stage. The scan ports are in the RTL, with
-``scan_out`` tied low until the chains are stitched. Clock gates (ASAP7
-``ICGx1``) sit on the capture word registers, the coefficient staging
-registers, the history line, the pruning table and the five SRAM clocks, with their test enable on ``test_mode`` (section Clock gating).
+The sign-off modes are func and shift. Scan capture differs from func only
+in the reset bypass of ``test_mode`` (section Test).
 
 Clock gating
 ------------
 
 The block gates the clock of registers and memories that do nothing in
 most cycles. Every gate is a ``txlc_clock_gate`` (ASAP7 ``ICGx1``) on
-``core_clk`` with its test enable on ``test_mode``. The gates of the SRAMs,
+``core_clk`` with its test enable on ``scan_en``. The gates of the SRAMs,
 the history line and the pruning table take their enable from ``core_clk``
 flip-flops alone, with no port, ``reg_clk`` flip-flop or macro output on
 the way. The history gates take ``history_shift`` straight from its
@@ -408,10 +400,55 @@ the coefficient staging (section Clock tree), and their branches are
 balanced with them. The SRAM gates are SLVT cells, so that the capture
 memories at the end of the SRAM branch keep most of their lead.
 
-In the shift mode and in scan capture ``test_mode`` is 1, so every gate
-passes every edge. The history line then shifts in every capture cycle,
-which the scan test allows for. Every gated register is a scan flip-flop
-in the chains, and the SRAMs stay out of them.
+While ``scan_en`` is 1 every gate passes every edge, so the chains shift
+through the gated flip-flops. In a scan capture cycle ``scan_en`` is 0 and
+each gate passes the edge only if its functional enable is 1, as in
+function (section Test).
+
+Test
+----
+
+Full scan uses eight chains of equal length within one flip-flop.
+Flip-flops are swapped to scan cells after floorplan and stitched by
+location after global placement. The ``reg_clk`` flip-flops lead one chain
+and a lockup latch follows them. The reset synchronizer flip-flops stay out
+of the chains, and ``test_mode`` bypasses them. The two reset pipeline
+flip-flops behind each synchronizer are ordinary scan flip-flops in the
+chains. No chain ends on a synchronizer's first stage. The scan ports are
+in the RTL, with ``scan_out`` tied low until the chains are stitched. The
+SRAMs stay out of the chains.
+
+Every clock gate takes ``scan_en`` as its test enable (the ``SE`` pin of
+the ``ICGx1``), and ``test_mode`` reaches only the reset bypass. The
+controls act as follows.
+
+.. table:: Test controls
+
+   ===========  =============  ============================================================================
+   ``scan_en``  ``test_mode``  Behaviour
+   ===========  =============  ============================================================================
+   1            1              shift: every flip-flop takes its scan input, every gate open, SRAM clocks
+                               running with their chip enables as the logic drives them
+   0            1              scan capture: every flip-flop takes its functional input, every gate passes
+                               the edge only under its functional enable, resets come from the pins
+   0            0              function
+   1            0              not used
+   ===========  =============  ============================================================================
+
+A capture cycle therefore observes every gate's enable. An enable stuck at
+0 leaves its flip-flops holding the shifted-in value, and one stuck at 1
+loads them where the pattern expects a hold, so both show at the scan
+outputs. The SRAM gates work the same way, and an SRAM clocked in a capture
+cycle reads or writes as its chip enable and write enable decide. With
+``test_mode`` at 1 and ``scan_en`` at 0 outside a pattern, the block runs
+its function except that each reset takes effect and releases straight
+from its pin.
+
+The shift SDC holds ``scan_en`` at 1 at the scan flip-flops' ``SE`` pins
+and leaves the port free. OpenSTA passes no clock edge through an ASAP7
+``ICGx1`` whose ``SE`` is held at 1, so a case on the port would leave
+every flip-flop behind a gate, and the scan ports of the chains that start
+or end there, untimed in a stock session.
 
 Pipeline and latency
 --------------------

@@ -73,11 +73,14 @@ export SKIP_REPORT_METRICS = 1
 # Global route
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl
 # grt_electrical.tcl scales the slew that each wire adds past its driver by
-# the routed to global-route ratio of run R17's read select, and holds the
-# load of each driver to its limit as routed wires came out no heavier.
-export GRT_WIRE_SLEW_RATIO = 1.7
+# the routed to global-route ratio of run R17's 112-load read select at its
+# far load (SS: 225.1 ps over 111.1 ps, FF: 322.5 ps over 173.1 ps), and
+# holds the load of each driver to its limit, as that net's routed wire came
+# out lighter than the estimate (16.2 fF against 19.5 fF).
+export GRT_WIRE_SLEW_RATIO_SLOW = 2.03
+export GRT_WIRE_SLEW_RATIO_FAST = 1.86
 export GRT_CAPACITANCE_RATIO = 1.0
-export GRT_CHECK_COUNT = 3000
+export GRT_CHECK_COUNT = 10000
 
 # Detailed route and fill
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_prepare.tcl

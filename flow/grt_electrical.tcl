@@ -5,7 +5,7 @@ load_design 5_1_grt.odb 5_1_grt.sdc
 
 set corner $::env(CORNERS)
 set report $::env(REPORTS_DIR)/5_1_grt_electrical_$corner.rpt
-set wire_ratio $::env(GRT_WIRE_SLEW_RATIO)
+set wire_ratio $::env(GRT_WIRE_SLEW_RATIO_[string toupper $corner])
 set capacitance_ratio $::env(GRT_CAPACITANCE_RATIO)
 set count $::env(GRT_CHECK_COUNT)
 

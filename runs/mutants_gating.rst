@@ -265,3 +265,162 @@ Not checked
   and the locked testbench pass with each of them applied.
 - Scan mode (``test_mode`` high) is not exercised by the gating bench.
 
+
+Release 1.4 RTL
+---------------
+
+Release 1.4 puts the test enable of every clock gate on ``scan_en``
+instead of ``test_mode``. It also holds the capture read select as twelve
+one-hot flip-flops, one per memory and 32-bit slice (``car1_take_held``,
+``car2_take_held`` and ``residual_take_held`` in ``txlc_capture``), in
+place of the registered memory and slot codes and their multiplexer. The
+five draws of release 1.3 ran again on the RTL of commit 8afa9b5, outside
+CI, with ``-j 4`` and each in its own output folder::
+
+    signoff run signoff/txlc.toml --only mutants,coverage --out build/mutants-s8/default -j 4 -v
+    signoff run signoff/txlc.toml --only mutants,coverage --out build/mutants-s8/seedN --seed N -j 4 -v
+
+N runs from 2 to 5. The locked testbench and the gating bench both take
+part, the gating bench through its ``[[extra_bench]]`` entry, which is
+unchanged. The mutant check needs every run of both benches to pass with
+no mutant on, and they did in all five runs. Both benches and the
+``[[inserted]]`` entry hold ``scan_en`` at 0, so in these runs every gate
+passes only the edges of its functional enable.
+
+Results
+~~~~~~~
+
+Every run passed coverage and mutants. Sign-off printed these items (the
+path to ``mutants.csv`` is left out):
+
+.. code-block:: text
+
+   default  pass all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+            pass control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   2        pass all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+            pass control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+   3        pass all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+            pass control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   4        pass all: 93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent)
+            pass control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+   5        pass all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+            pass control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+Each run also notes that the locked testbench alone gives the same
+percentages, so the gating bench adds no caught mutant here either.
+
+.. table:: Caught mutants (all 30 / control 20), release 1.3 against release 1.4
+
+   =======  ============  ============  =================  =========  =========
+   Draw     1.3, 52d2146  1.4, 8afa9b5  Proved equivalent  Set aside  Survivors
+   =======  ============  ============  =================  =========  =========
+   default  30 / 20       30 / 20       none               none       none
+   2        29 / 20       29 / 20       5, 97              none       11
+   3        29 / 19       30 / 19       90                 9          109
+   4        28 / 20       28 / 20       8, 26, 31, 99      none       11, 18
+   5        30 / 19       30 / 19       none               none       101
+   =======  ============  ============  =================  =========  =========
+
+The equivalents and the survivors carry the same numbers as in release
+1.3's final round, and each one that the tables above describe is the same
+mutant. The one change of verdict is mutant 9 of
+draw 3, the ring memory's enable held high. Sign-off now sets it aside and
+draws a replacement, which is caught::
+
+    note: all: set aside by rule, without proof, and redrawn: 9. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+
+Mutant 8 of draw 4 (bit 10 of the clip subtraction) was proved equivalent
+again within the time-out.
+
+Two drawn mutants fall in the changed lines, and both are caught. Mutant 7
+of the default draw holds ``read_memory[1]`` at 0 in the residual select
+(first caught by ``capture_align``). Mutant 15 of draw 5 holds the test
+enable of carrier word gate 2 at 1, so that the slot loads in every cycle
+(first caught by ``reg_reset``). The gating bench's ``gated_capture`` run
+fails on both.
+
+The gating bench's three runs were repeated on sign-off's mutant build of
+each draw (``mutants/bench1``, with ``+signoff_mutant=N``) for the 55 drawn
+mutants in gate enables, gated clocks, chip enables, ``access_pending``,
+the history line, the pruning table and the capture select. 47 of them make
+at least one gating run fail. The other eight are the five survivors, the
+equivalents 97 of draw 2 and 26 of draw 4, and mutant 9 of draw 3, which
+was set aside.
+
+Capture select
+~~~~~~~~~~~~~~
+
+Only one drawn mutant lies in the logic of the new select, so each of its
+twelve flip-flops was also forced to 0 and to 1 at the select in a scratch
+copy of the RTL, and all fifteen runs of both benches were repeated on each
+of the 24 copies. Every copy fails the locked testbench's ``capture`` run
+and the gating bench's ``gated_capture`` run, and all 24 pass every other
+gating run:
+
+.. table:: Select flip-flops forced, runs that fail
+
+   =====================================  ====================================  ==========
+   Fault                                  Locked testbench                      Gating
+   =====================================  ====================================  ==========
+   ``car1_take_held[s]`` at 0 or 1        capture, reg_reset, capture_align     capture
+   ``car2_take_held[s]`` at 1             capture, capture_align                capture
+   ``car2_take_held[0]`` at 0             capture, capture_align                capture
+   ``car2_take_held[1..3]`` at 0          capture                               capture
+   ``residual_take_held[s]`` at 0 or 1    capture, reg_reset, capture_align     capture
+   =====================================  ====================================  ==========
+
+A typical first failure is ``carrier 2 record in traffic: read of 0x1448
+gave 0x00000000, expected 0x50d4ef3b`` (``car2_take_held[0]`` at 0).
+
+Survivors
+~~~~~~~~~
+
+No test was added, because no survivor changes any port in any cycle. The
+reasons are those of release 1.3 and still hold with the new select.
+
+- 109, 18 and 101 of draws 3, 4 and 5 hold the carrier capture memories'
+  gate open, through ``access_pending`` or ``carrier_write`` at 1 or the
+  whole enable at 1. The chip enables are unchanged, and the memory does
+  nothing on an edge with its chip enable low.
+- 11 of draw 2 holds the carrier 1 memory's chip enable high. The extra
+  reads change its read data in cycles that no output uses.
+  ``read_hold`` takes capture data for the last time in the cycle after
+  the grant, from the granted read, and ``car1_take_held``, which is
+  loaded from the address hold in every cycle, then selects that memory
+  and slot exactly as in the design. A read of another memory has
+  ``car1_take_held`` at 0, so carrier 1's read data does not reach
+  ``read_data`` at all.
+- 11 of draw 4 inverts the clock of residual word slot 2's gate. The slot
+  then loads half a cycle early with the same value, because the residual
+  register changes only on rising edges.
+
+Each survivor was also applied to a renamed copy of the RTL and simulated
+beside the unchanged RTL in all fifteen runs of both benches, with every
+output port compared at every edge of either clock (1,183,146 comparisons
+per survivor). No output differed. The three gate-open survivors make one
+copy, since they give the same enable. The same comparison found
+``reg_rdata`` differing in ``capture``, ``reg_reset``, ``capture_align``
+and ``gated_capture`` when the carrier memories' gate was left without
+``access_pending``, which shows that it can fail.
+
+Coverage
+~~~~~~~~
+
+All five runs give 100% of lines (436 of 436) and 99.351% of branches (153
+of 154). The branch not covered is still the ``test_mode`` arm of
+``txlc_reset_sync`` (``rtl/txlc_reset_sync.sv:25``), and the locked
+testbench alone gives the same figures. Release 1.3 counted 439 lines and
+157 branches. The difference is the select's ``case`` statement, three
+lines and three items, which became continuous assignments. These are not
+counted, but the forced faults above show that both benches need every
+select flip-flop at 0 and at 1.
+
+Not checked
+~~~~~~~~~~~
+
+- Lock, design, bench as a check, gatesim and the flow were not run.
+- Scan shift and scan capture are not exercised by either bench, because
+  both hold ``scan_en`` and ``test_mode`` at 0.
+- The reasons for the survivors are not formal proofs. They rest on the
+  arguments above and on the side-by-side simulation, which uses the
+  benches' own traffic.
