@@ -42,6 +42,34 @@ from release 1.2's routed block with the five SRAM gates inserted by a
 script, timed at SS and FF with the functional SDC. They rest on the
 macros' typical views and are estimates.
 
+DR36 to DR39 come from the review of release 1.4's change (commit
+8afa9b5): every clock gate takes ``scan_en`` as its test enable in place of
+``test_mode``, and the capture read select is held in twelve one-hot
+flip-flops, one per memory and 32-bit slice. The review read the RTL
+change, ``flow/scan_swap.tcl``, ``flow/scan_stitch.tcl``, the sections
+Clock gating and Test of the specification, the interface's section Test
+mode and the integration notes' section Test. The locked bench passed on
+the new RTL (``signoff run --only design,bench``, 14 and 16 items). Run
+again with ``test_mode`` tied high and ``scan_en`` low, its ring,
+core_reset and reg_reset runs fail on the reset bypass alone, since all
+twelve runs pass on a scratch copy of the RTL without the bypass, while all
+twelve fail on release 1.3's RTL. A Yosys proof (``equiv_simple``, two
+cycles deep) shows every output of ``txlc_capture``, ``read_data``
+included, equal to release 1.3's for every input once the select
+flip-flops have been loaded, and three altered selects each leave the 32
+``read_data`` bits unproven. The flow was run through global placement on
+the new RTL in a scratch folder. All 27 ``ICGx1`` take ``SE`` from
+``scan_en``, chain 0 carries the lockup latch behind its 79 ``reg_clk``
+flip-flops and no other chain has a latch, and ``scripts/scan_shift.py``
+returned all eight chains. A gate-level simulation of that netlist shifted
+random data and pulsed 60 capture cycles with ``scan_en`` low and
+``test_mode`` high. Every gate passed all 25 shift edges before each
+capture, every gate whose ``ENA`` was low passed no capture edge, and its
+flip-flops held. Each gate was closed in 17 to 58 of the captures, and the
+simulation fails once one history gate's ``SE`` is moved to
+``test_mode``. Timing of scan capture and the routed block were not
+checked.
+
 .. list-table:: Findings
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -224,5 +252,25 @@ macros' typical views and are estimates.
    * - DR35
      - Every gate takes ``test_mode`` as its test enable, which is 1 in scan capture as well as in shift, so no scan pattern observes a gate's enable. With the enable of the last history gate stuck at 0, four entries of the line never load in function while scan passes. Release 1.3 adds 17 such enables.
      - minor
-     - None in the design: the plan puts every test enable on ``test_mode``. The enable faults are untested by scan and the README lists them. The functional benches observe every enable.
-     - review bench ``tests/txlc_gating_review_tb.sv``, which fails on a changed enable or test enable of each new gate
+     - Release 1.4 moves the test enable of all 27 gates to ``scan_en`` (commit 8afa9b5). A scan capture cycle then clocks each gated register and memory only under its functional enable, so the patterns observe the enables, and ``test_mode`` reaches only the reset bypass.
+     - review bench ``tests/txlc_gating_review_tb.sv``: with every enable low all 27 gated clocks pass every edge while ``scan_en`` is high and none while it is low with ``test_mode`` high, and no gated register or memory word changes then. It fails on release 1.3's RTL and on a gate whose test enable is ``test_mode``, ``scan_en`` and ``test_mode``, ``scan_en`` or ``test_mode``, or 0. Gate-level capture run on the netlist stitched after global placement.
+   * - DR36
+     - The twelve select flip-flops replace four, so release 1.4 has 4,834 scan flip-flops in chains of 605, 605 and six of 604. The integration notes' chain table (4,826 flip-flops, chains 0 and 1 of 604 not inverted, 2 to 7 of 603 inverted) then gives every chain a wrong length and a wrong output polarity, because a chain inverts when its length is odd.
+     - minor
+     - Open. The integration notes take the chain table from ``scripts/scan_shift.py`` on release 1.4's final netlist.
+     - ``scripts/scan_shift.py`` on the netlist stitched after global placement: chains 0 and 1 return after 605 cycles inverted, chains 2 to 7 after 604 not inverted
+   * - DR37
+     - The integration notes (section Test) still say that chain 7 ends behind a clock gate which ``test_mode`` opens. With release 1.4, ``test_mode`` high and ``scan_en`` low leave every gate on its functional enable, so a test program written from that sentence expects gated flip-flops to capture when they hold.
+     - minor
+     - Open. The integration notes say that ``scan_en`` opens the gates, as the specification and the interface now do.
+     - review bench, scan capture windows
+   * - DR38
+     - The section Test of the specification says that with ``test_mode`` high each reset takes effect and releases straight from its pin. The release still passes the two reset pipeline flip-flops, so a domain leaves reset two edges after its port rises instead of four. The locked bench's ring, core_reset and reg_reset runs fail with ``test_mode`` high from this difference alone.
+     - minor
+     - The specification gives the release two edges after the port rises with ``test_mode`` high (section Test).
+     - review bench (release two edges after each port with ``test_mode`` high, four without), the locked bench with ``test_mode`` tied high on the RTL with and without the bypass
+   * - DR39
+     - The section Test of the specification says that an enable stuck at 1 loads the gated flip-flops where a pattern expects a hold, so that it shows at the scan outputs. The four pruning table gates open while a register access is pending or the core is in reset, and their flip-flops keep their write decode, so whenever such a gate is closed the flip-flops' D equals Q. Each SRAM gate is closed only in cycles in which its macro's chip enable is low. An extra edge through these nine gates changes no state in any mode, so their stuck-at-1 faults cost power and are seen by no pattern or bench.
+     - minor
+     - None in the design, since only power shows the fault. The specification (section Test) names the 18 gates of the history line, the capture words and the coefficient staging as the ones whose stuck-at-1 enable a pattern observes.
+     - gate-level capture run: in every capture with a table or SRAM gate closed (23 of 23 for each table gate, 19 to 36 for the SRAM gates) an edge would have changed nothing, and in none with a history, capture word or staging gate closed

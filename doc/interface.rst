@@ -240,5 +240,8 @@ Test mode
 In functional mode ``scan_en`` and ``test_mode`` must be low. In scan shift
 both are high, and both clock ports run at 10 ns in phase. The eight chains
 shift from ``scan_in[i]`` to ``scan_out[i]``, and their lengths are given
-in the run records of the stitched layout. ``test_mode`` also bypasses the
-reset synchronizers and opens the clock gates.
+in the run records of the stitched layout. In a scan capture cycle
+``scan_en`` is low and ``test_mode`` stays high. ``scan_en`` selects the
+scan inputs and opens every clock gate, and ``test_mode`` bypasses the
+reset synchronizers. A gate therefore passes a capture edge only under its
+functional enable.

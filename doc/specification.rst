@@ -435,14 +435,20 @@ controls act as follows.
    1            0              not used
    ===========  =============  ============================================================================
 
-A capture cycle therefore observes every gate's enable. An enable stuck at
-0 leaves its flip-flops holding the shifted-in value, and one stuck at 1
-loads them where the pattern expects a hold, so both show at the scan
-outputs. The SRAM gates work the same way, and an SRAM clocked in a capture
-cycle reads or writes as its chip enable and write enable decide. With
-``test_mode`` at 1 and ``scan_en`` at 0 outside a pattern, the block runs
-its function except that each reset takes effect and releases straight
-from its pin.
+A capture cycle therefore observes every gate's enable stuck at 0, which
+leaves its flip-flops holding the shifted-in value. An enable stuck at 1
+shows only at the 18 gates of the history line, the capture words and the
+coefficient staging, which then load where the pattern expects a hold. The
+pruning table's registers keep their write decode and an SRAM ignores an
+edge while its chip enable is low, so an extra edge through those nine
+gates changes no state and costs only power. An SRAM clocked in a capture
+cycle reads or writes as its chip enable and write enable decide.
+
+With ``test_mode`` at 1 and ``scan_en`` at 0 outside a pattern, the block
+runs its function except for the resets. Each reset takes effect
+asynchronously from its pin, bypassing the synchronizer, and its domain
+leaves reset two edges after the pin rises instead of four, because the
+two reset pipeline flip-flops stay in the path.
 
 The shift SDC holds ``scan_en`` at 1 at the scan flip-flops' ``SE`` pins
 and leaves the port free. OpenSTA passes no clock edge through an ASAP7

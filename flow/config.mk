@@ -73,12 +73,13 @@ export SKIP_REPORT_METRICS = 1
 # Global route
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl
 # grt_electrical.tcl scales the slew that each wire adds past its driver by
-# the routed to global-route ratio of run R17's 112-load read select at its
-# far load (SS: 225.1 ps over 111.1 ps, FF: 322.5 ps over 173.1 ps), and
+# the ratio that turns run R17's 112-load read select at its worst load into
+# its routed slew (SS: 111.6 ps at the driver and 222.7 ps at the load on the
+# global route against 320.6 ps routed, FF: 49.2, 222.3 and 341.5 ps). It
 # holds the load of each driver to its limit, as that net's routed wire came
 # out lighter than the estimate (16.2 fF against 19.5 fF).
-export GRT_WIRE_SLEW_RATIO_SLOW = 2.03
-export GRT_WIRE_SLEW_RATIO_FAST = 1.86
+export GRT_WIRE_SLEW_RATIO_SLOW = 1.89
+export GRT_WIRE_SLEW_RATIO_FAST = 1.69
 export GRT_CAPACITANCE_RATIO = 1.0
 export GRT_CHECK_COUNT = 10000
 

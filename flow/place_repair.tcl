@@ -1,5 +1,14 @@
 # Timing repair after placement
 
+# Split long wires, with a slew margin, ahead of timing repair
+# On the global route of development run T21, 2-pin nets of 84 to 119 um
+# behind BUFx2 to BUFx5 buffers took up to 96 ps of slew past their driver at
+# SS, and one driver stood at 302 ps, so the global-route check
+# (grt_electrical.tcl) stopped the flow. A 60 um wire takes about a quarter
+# of that slew.
+estimate_parasitics -placement
+repair_design -max_wire_length 60 -slew_margin 10 -verbose
+
 # Repair setup at the slow corner, then legalize the new cells
 estimate_parasitics -placement
 repair_timing_helper -setup

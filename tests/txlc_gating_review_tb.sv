@@ -141,12 +141,12 @@ module txlc_gating_review_tb;
   int          history_checks = 0;
   int          start_take = -1;
 
-  // Hold the checks from test mode until the next core reset, because the
-  // open gates shift the history line in every scan cycle
+  // Hold the checks from scan shift until the next core reset, because the
+  // open gates shift the history line in every shift cycle
   logic stale = 1'b1;
 
   always @(negedge core_clk) begin
-    if (test_mode)
+    if (scan_en)
       stale = 1'b1;
     else if (dut.core_reset)
       stale = 1'b0;
@@ -154,7 +154,7 @@ module txlc_gating_review_tb;
 
   // Check the ring output and the history line after every edge
   always @(negedge core_clk) begin
-    if (test_mode || stale) begin
+    if (scan_en || stale) begin
       expect_aligned = 1'b0;
     end else if (dut.core_reset) begin
       takes = 0;
@@ -228,7 +228,7 @@ module txlc_gating_review_tb;
   logic       reset_seen = 1'b0;
 
   always @(negedge core_clk) begin
-    if (!test_mode && !stale) begin
+    if (!scan_en && !stale) begin
       table_checks = table_checks + 1;
       for (int e = 0; e < 32; e++) begin
         if (dut.square_index[5*e +: 5] !== table_square[e] || dut.conjugate_index[5*e +: 5] !== table_conjugate[e])
@@ -277,7 +277,7 @@ module txlc_gating_review_tb;
         fail($sformatf("capture read data %08x, the memory held %08x", dut.capture_read_data, read_word));
       read_expect = 1'b0;
     end
-    if (!test_mode && !stale && dut.capture_read_request) begin
+    if (!scan_en && !stale && dut.capture_read_request) begin
       if (dut.capture_read_granted) begin
         memory_read = memory_word(dut.capture_read_memory, dut.capture_read_word);
         read_word = memory_read[32*dut.capture_read_slot +: 32];
@@ -302,7 +302,7 @@ module txlc_gating_review_tb;
         fail($sformatf("coefficient read data %064x, the memory held %064x", dut.u_coef.ram_read_data, coef_word));
       coef_expect = 1'b0;
     end
-    if (!test_mode && !stale && !dut.core_reset && dut.coef_read) begin
+    if (!scan_en && !stale && !dut.core_reset && dut.coef_read) begin
       if (dut.coef_phase == 3'd0) begin
         sweep_set = dut.active_set;
         sweeps_of_set[sweep_set] = sweeps_of_set[sweep_set] + 1;
@@ -404,94 +404,314 @@ module txlc_gating_review_tb;
     return {19'd0, 5'((entry * 7 + salt) % 31 + 1), 3'd0, 5'((entry * 3 + salt) % 29 + 2)};
   endfunction
 
-  // Count the edges that reach every gated clock
-  int core_edges = 0;
-  int gated_edges [0:18];
+  // Clock gates, each with its functional enable and gated clock
+  localparam int GATES = 27;
+  string            gate_name [0:GATES-1];
+  logic [GATES-1:0] gate_clock;
+  logic [GATES-1:0] gate_enable;
 
-  always @(posedge core_clk)
-    core_edges = core_edges + 1;
+  assign gate_clock[0] = dut.u_ring.u_ram_gate.gated_clock;
+  assign gate_enable[0] = dut.u_ring.u_ram_gate.enable;
+  assign gate_clock[1] = dut.u_capture.u_car1_ram_gate.gated_clock;
+  assign gate_enable[1] = dut.u_capture.u_car1_ram_gate.enable;
+  assign gate_clock[2] = dut.u_capture.u_car2_ram_gate.gated_clock;
+  assign gate_enable[2] = dut.u_capture.u_car2_ram_gate.enable;
+  assign gate_clock[3] = dut.u_capture.u_residual_ram_gate.gated_clock;
+  assign gate_enable[3] = dut.u_capture.u_residual_ram_gate.enable;
+  assign gate_clock[4] = dut.u_coef.u_ram_gate.gated_clock;
+  assign gate_enable[4] = dut.u_coef.u_ram_gate.enable;
+  assign gate_clock[5] = dut.u_crossbar.g_table[0].u_table_gate.gated_clock;
+  assign gate_enable[5] = dut.u_crossbar.g_table[0].u_table_gate.enable;
+  assign gate_clock[6] = dut.u_crossbar.g_table[1].u_table_gate.gated_clock;
+  assign gate_enable[6] = dut.u_crossbar.g_table[1].u_table_gate.enable;
+  assign gate_clock[7] = dut.u_crossbar.g_table[2].u_table_gate.gated_clock;
+  assign gate_enable[7] = dut.u_crossbar.g_table[2].u_table_gate.enable;
+  assign gate_clock[8] = dut.u_crossbar.g_table[3].u_table_gate.gated_clock;
+  assign gate_enable[8] = dut.u_crossbar.g_table[3].u_table_gate.enable;
+  assign gate_clock[9] = dut.u_history.g_square[0].u_line_gate.gated_clock;
+  assign gate_enable[9] = dut.u_history.g_square[0].u_line_gate.enable;
+  assign gate_clock[10] = dut.u_history.g_square[1].u_line_gate.gated_clock;
+  assign gate_enable[10] = dut.u_history.g_square[1].u_line_gate.enable;
+  assign gate_clock[11] = dut.u_history.g_square[2].u_line_gate.gated_clock;
+  assign gate_enable[11] = dut.u_history.g_square[2].u_line_gate.enable;
+  assign gate_clock[12] = dut.u_history.g_square[3].u_line_gate.gated_clock;
+  assign gate_enable[12] = dut.u_history.g_square[3].u_line_gate.enable;
+  assign gate_clock[13] = dut.u_history.g_conjugate[0].u_line_gate.gated_clock;
+  assign gate_enable[13] = dut.u_history.g_conjugate[0].u_line_gate.enable;
+  assign gate_clock[14] = dut.u_history.g_conjugate[1].u_line_gate.gated_clock;
+  assign gate_enable[14] = dut.u_history.g_conjugate[1].u_line_gate.enable;
+  assign gate_clock[15] = dut.u_history.g_conjugate[2].u_line_gate.gated_clock;
+  assign gate_enable[15] = dut.u_history.g_conjugate[2].u_line_gate.enable;
+  assign gate_clock[16] = dut.u_history.g_conjugate[3].u_line_gate.gated_clock;
+  assign gate_enable[16] = dut.u_history.g_conjugate[3].u_line_gate.enable;
+  assign gate_clock[17] = dut.u_capture.g_word[0].u_carrier_gate.gated_clock;
+  assign gate_enable[17] = dut.u_capture.g_word[0].u_carrier_gate.enable;
+  assign gate_clock[18] = dut.u_capture.g_word[1].u_carrier_gate.gated_clock;
+  assign gate_enable[18] = dut.u_capture.g_word[1].u_carrier_gate.enable;
+  assign gate_clock[19] = dut.u_capture.g_word[2].u_carrier_gate.gated_clock;
+  assign gate_enable[19] = dut.u_capture.g_word[2].u_carrier_gate.enable;
+  assign gate_clock[20] = dut.u_capture.g_word[0].u_residual_gate.gated_clock;
+  assign gate_enable[20] = dut.u_capture.g_word[0].u_residual_gate.enable;
+  assign gate_clock[21] = dut.u_capture.g_word[1].u_residual_gate.gated_clock;
+  assign gate_enable[21] = dut.u_capture.g_word[1].u_residual_gate.enable;
+  assign gate_clock[22] = dut.u_capture.g_word[2].u_residual_gate.gated_clock;
+  assign gate_enable[22] = dut.u_capture.g_word[2].u_residual_gate.enable;
+  assign gate_clock[23] = dut.u_coef.g_stage[0].u_stage_gate.gated_clock;
+  assign gate_enable[23] = dut.u_coef.g_stage[0].u_stage_gate.enable;
+  assign gate_clock[24] = dut.u_coef.g_stage[1].u_stage_gate.gated_clock;
+  assign gate_enable[24] = dut.u_coef.g_stage[1].u_stage_gate.enable;
+  assign gate_clock[25] = dut.u_coef.g_stage[2].u_stage_gate.gated_clock;
+  assign gate_enable[25] = dut.u_coef.g_stage[2].u_stage_gate.enable;
+  assign gate_clock[26] = dut.u_coef.g_stage[3].u_stage_gate.gated_clock;
+  assign gate_enable[26] = dut.u_coef.g_stage[3].u_stage_gate.enable;
 
-  always @(posedge dut.u_ring.ram_clock)
-    gated_edges[0] = gated_edges[0] + 1;
-
-  always @(posedge dut.u_capture.car1_ram_clock)
-    gated_edges[1] = gated_edges[1] + 1;
-
-  always @(posedge dut.u_capture.car2_ram_clock)
-    gated_edges[2] = gated_edges[2] + 1;
-
-  always @(posedge dut.u_capture.residual_ram_clock)
-    gated_edges[3] = gated_edges[3] + 1;
-
-  always @(posedge dut.u_crossbar.g_table[0].table_clock)
-    gated_edges[4] = gated_edges[4] + 1;
-
-  always @(posedge dut.u_crossbar.g_table[1].table_clock)
-    gated_edges[5] = gated_edges[5] + 1;
-
-  always @(posedge dut.u_crossbar.g_table[2].table_clock)
-    gated_edges[6] = gated_edges[6] + 1;
-
-  always @(posedge dut.u_crossbar.g_table[3].table_clock)
-    gated_edges[7] = gated_edges[7] + 1;
-
-  always @(posedge dut.u_history.g_square[0].line_clock)
-    gated_edges[8] = gated_edges[8] + 1;
-
-  always @(posedge dut.u_history.g_square[1].line_clock)
-    gated_edges[9] = gated_edges[9] + 1;
-
-  always @(posedge dut.u_history.g_square[2].line_clock)
-    gated_edges[10] = gated_edges[10] + 1;
-
-  always @(posedge dut.u_history.g_square[3].line_clock)
-    gated_edges[11] = gated_edges[11] + 1;
-
-  always @(posedge dut.u_history.g_conjugate[0].line_clock)
-    gated_edges[12] = gated_edges[12] + 1;
-
-  always @(posedge dut.u_history.g_conjugate[1].line_clock)
-    gated_edges[13] = gated_edges[13] + 1;
-
-  always @(posedge dut.u_history.g_conjugate[2].line_clock)
-    gated_edges[14] = gated_edges[14] + 1;
-
-  always @(posedge dut.u_history.g_conjugate[3].line_clock)
-    gated_edges[15] = gated_edges[15] + 1;
-
-  always @(posedge dut.u_coef.stage_clock[0])
-    gated_edges[16] = gated_edges[16] + 1;
-
-  always @(posedge dut.u_capture.carrier_clock[0])
-    gated_edges[17] = gated_edges[17] + 1;
-
-  always @(posedge dut.u_coef.ram_clock)
-    gated_edges[18] = gated_edges[18] + 1;
-
-  task automatic count_gated_edges(input int cycles, input string mode);
-    int start_core;
-    int start_gated [0:18];
-    start_core = core_edges;
-    for (int g = 0; g < 19; g++)
-      start_gated[g] = gated_edges[g];
-    repeat (cycles) @(negedge core_clk);
-    for (int g = 0; g < 19; g++) begin
-      if (gated_edges[g] - start_gated[g] != core_edges - start_core)
-        fail($sformatf("%s: gated clock %0d passed %0d of %0d edges", mode, g,
-                       gated_edges[g] - start_gated[g], core_edges - start_core));
+  initial begin
+    gate_name[0] = "u_ring.u_ram_gate";
+    gate_name[1] = "u_capture.u_car1_ram_gate";
+    gate_name[2] = "u_capture.u_car2_ram_gate";
+    gate_name[3] = "u_capture.u_residual_ram_gate";
+    gate_name[4] = "u_coef.u_ram_gate";
+    for (int k = 0; k < 4; k++) begin
+      gate_name[5 + k] = $sformatf("u_crossbar.g_table[%0d]", k);
+      gate_name[9 + k] = $sformatf("u_history.g_square[%0d]", k);
+      gate_name[13 + k] = $sformatf("u_history.g_conjugate[%0d]", k);
+      gate_name[23 + k] = $sformatf("u_coef.g_stage[%0d]", k);
     end
-    $display("txlc_gating_review_tb: %s: %0d core edges, every one of 19 gated clocks passed all of them",
-             mode, core_edges - start_core);
+    for (int k = 0; k < 3; k++) begin
+      gate_name[17 + k] = $sformatf("u_capture.g_word[%0d].u_carrier_gate", k);
+      gate_name[20 + k] = $sformatf("u_capture.g_word[%0d].u_residual_gate", k);
+    end
+  end
+
+  // Count the edges that reach every gated clock
+  int               core_edges = 0;
+  int               gated_edges [0:GATES-1];
+  int               enabled_edges [0:GATES-1];
+  logic [GATES-1:0] gate_open = '0;
+
+  for (genvar g = 0; g < GATES; g++) begin : g_gate_edges
+    always @(posedge gate_clock[g])
+      gated_edges[g] = gated_edges[g] + 1;
+  end
+
+  // Expect an edge through each gate exactly when its enable or scan_en was
+  // high before the core edge, in every mode. A gate whose test enable is
+  // test_mode, or any signal other than scan_en, misses here as soon as the
+  // two differ with the enable low.
+  logic   monitor_on = 1'b0;
+  int     edges_seen [0:GATES-1];
+  int     gate_misses [0:GATES-1];
+  longint gate_first_miss [0:GATES-1];
+  int     test_mode_opened [0:GATES-1];
+  int     test_mode_closed [0:GATES-1];
+  longint monitored_edges = 0;
+
+  always @(posedge core_clk) begin
+    core_edges = core_edges + 1;
+    for (int g = 0; g < GATES; g++) begin
+      gate_open[g] = gate_enable[g] || scan_en;
+      if (gate_enable[g])
+        enabled_edges[g] = enabled_edges[g] + 1;
+      if (monitor_on && test_mode && !scan_en) begin
+        if (gate_enable[g])
+          test_mode_opened[g] = test_mode_opened[g] + 1;
+        else
+          test_mode_closed[g] = test_mode_closed[g] + 1;
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (monitor_on)
+      monitored_edges = monitored_edges + 1;
+    for (int g = 0; g < GATES; g++) begin
+      if (monitor_on && gated_edges[g] - edges_seen[g] != int'(gate_open[g])) begin
+        if (gate_misses[g] == 0)
+          gate_first_miss[g] = cycle;
+        gate_misses[g] = gate_misses[g] + 1;
+      end
+      edges_seen[g] = gated_edges[g];
+    end
+  end
+
+  task automatic check_gate_monitor(input string where);
+    int    wrong;
+    string list;
+    wrong = 0;
+    list = "";
+    for (int g = 0; g < GATES; g++) begin
+      if (gate_misses[g] > 0) begin
+        wrong = wrong + 1;
+        if (wrong <= 4)
+          list = {list, $sformatf(" %s (%0d edges, first in cycle %0d)", gate_name[g], gate_misses[g], gate_first_miss[g])};
+        gate_misses[g] = 0;
+      end
+    end
+    if (wrong > 4)
+      list = {list, " and more"};
+    if (wrong > 0)
+      fail($sformatf("%s: %0d gated clocks passed edges other than those of their enable or scan_en:%s",
+                     where, wrong, list));
   endtask
 
-  // Release both resets as the main bench does
+  // Count the edges through every gate over a window of core edges. A closed
+  // window needs every functional enable low, or it shows nothing.
+  int window_core;
+  int window_gated [0:GATES-1];
+  int window_enabled [0:GATES-1];
+
+  task automatic window_begin();
+    window_core = core_edges;
+    for (int g = 0; g < GATES; g++) begin
+      window_gated[g] = gated_edges[g];
+      window_enabled[g] = enabled_edges[g];
+    end
+  endtask
+
+  task automatic window_end(input string mode, input logic expect_open);
+    int    edges;
+    int    passed;
+    int    wrong;
+    int    enabled;
+    string list;
+    string expected;
+    if (expect_open)
+      expected = "all of them";
+    else
+      expected = "none";
+    edges = core_edges - window_core;
+    wrong = 0;
+    enabled = 0;
+    list = "";
+    for (int g = 0; g < GATES; g++) begin
+      passed = gated_edges[g] - window_gated[g];
+      if (enabled_edges[g] != window_enabled[g])
+        enabled = enabled + 1;
+      if (!expect_open && enabled_edges[g] != window_enabled[g])
+        fail($sformatf("%s: the enable of %s was high at %0d edges, so the window tests nothing",
+                       mode, gate_name[g], enabled_edges[g] - window_enabled[g]));
+      if (passed != (expect_open ? edges : 0)) begin
+        wrong = wrong + 1;
+        if (wrong <= 4)
+          list = {list, $sformatf(" %s %0d", gate_name[g], passed)};
+      end
+    end
+    if (wrong > 4)
+      list = {list, " and more"};
+    if (wrong > 0)
+      fail($sformatf("%s: %0d of %0d gated clocks passed the wrong number of %0d core edges, expected %s:%s",
+                     mode, wrong, GATES, edges, expected, list));
+    else
+      $display("txlc_gating_review_tb: %s: %0d core edges, every one of %0d gated clocks passed %s (%0d enables high at some edge)",
+               mode, edges, GATES, expected, enabled);
+  endtask
+
+  task automatic gate_window(input int cycles, input string mode, input logic expect_open);
+    window_begin();
+    repeat (cycles) @(negedge core_clk);
+    window_end(mode, expect_open);
+  endtask
+
+  // Gated state, to show that a closed gate holds its registers and memory
+  logic [31:0][19:0] held_square;
+  logic [31:0][19:0] held_conjugate;
+  logic [159:0]      held_square_index;
+  logic [159:0]      held_conjugate_index;
+  logic [3:0][23:0]  held_stage;
+  logic [2:0][31:0]  held_car1_word;
+  logic [2:0][31:0]  held_car2_word;
+  logic [2:0][31:0]  held_residual_word;
+  logic [63:0]       held_ring [0:255];
+  logic [255:0]      held_coef [0:63];
+  logic [127:0]      held_car1_ram [0:255];
+  logic [127:0]      held_car2_ram [0:255];
+  logic [127:0]      held_residual_ram [0:255];
+
+  task automatic save_state();
+    held_square = dut.square_history;
+    held_conjugate = dut.conjugate_history;
+    held_square_index = dut.square_index;
+    held_conjugate_index = dut.conjugate_index;
+    held_stage = dut.stage;
+    held_car1_word = dut.u_capture.car1_word;
+    held_car2_word = dut.u_capture.car2_word;
+    held_residual_word = dut.u_capture.residual_word;
+    for (int w = 0; w < 256; w++) begin
+      held_ring[w] = dut.u_ring.u_ring_ram.u_sram.memory[w];
+      held_car1_ram[w] = dut.u_capture.u_cap_car1_ram.u_sram.memory[w];
+      held_car2_ram[w] = dut.u_capture.u_cap_car2_ram.u_sram.memory[w];
+      held_residual_ram[w] = dut.u_capture.u_cap_res_ram.u_sram.memory[w];
+    end
+    for (int w = 0; w < 64; w++)
+      held_coef[w] = dut.u_coef.u_coef_ram.u_sram.memory[w];
+  endtask
+
+  task automatic compare_memories(input string mode);
+    int ring_changed;
+    int coef_changed;
+    int capture_changed;
+    ring_changed = 0;
+    coef_changed = 0;
+    capture_changed = 0;
+    for (int w = 0; w < 256; w++) begin
+      if (dut.u_ring.u_ring_ram.u_sram.memory[w] !== held_ring[w])
+        ring_changed = ring_changed + 1;
+      if (dut.u_capture.u_cap_car1_ram.u_sram.memory[w] !== held_car1_ram[w]
+          || dut.u_capture.u_cap_car2_ram.u_sram.memory[w] !== held_car2_ram[w]
+          || dut.u_capture.u_cap_res_ram.u_sram.memory[w] !== held_residual_ram[w])
+        capture_changed = capture_changed + 1;
+    end
+    for (int w = 0; w < 64; w++) begin
+      if (dut.u_coef.u_coef_ram.u_sram.memory[w] !== held_coef[w])
+        coef_changed = coef_changed + 1;
+    end
+    if (ring_changed + coef_changed + capture_changed > 0)
+      fail($sformatf("%s: memory words changed with every chip enable low: ring %0d, coefficients %0d, capture %0d",
+                     mode, ring_changed, coef_changed, capture_changed));
+  endtask
+
+  task automatic compare_state(input string mode);
+    if (dut.square_history !== held_square || dut.conjugate_history !== held_conjugate)
+      fail($sformatf("%s: the history line moved behind its closed gates", mode));
+    if (dut.square_index !== held_square_index || dut.conjugate_index !== held_conjugate_index)
+      fail($sformatf("%s: the pruning table changed", mode));
+    if (dut.stage !== held_stage)
+      fail($sformatf("%s: the coefficient staging changed behind its closed gates", mode));
+    if (dut.u_capture.car1_word !== held_car1_word || dut.u_capture.car2_word !== held_car2_word
+        || dut.u_capture.residual_word !== held_residual_word)
+      fail($sformatf("%s: the capture word slots loaded behind their closed gates", mode));
+    compare_memories(mode);
+  endtask
+
+  // Release both resets as the main bench does, and check when each domain
+  // leaves reset: four edges after its port rises, two with test_mode high,
+  // which bypasses the reset synchronizers
   task automatic power_on();
+    int expected;
+    int edges;
+    expected = test_mode ? 2 : 4;
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
     repeat (4) @(negedge reg_clk);
     reg_rst_n = 1'b1;
+    edges = 0;
+    while (edges < 8 && (edges == 0 || dut.reg_reset)) begin
+      @(negedge reg_clk);
+      edges = edges + 1;
+    end
+    if (dut.reg_reset || edges != expected)
+      fail($sformatf("reg_clk domain left reset %0d edges after reg_rst_n rose with test_mode %0d, expected %0d",
+                     edges, test_mode, expected));
     @(negedge core_clk);
     core_rst_n = 1'b1;
+    edges = 0;
+    while (edges < 8 && (edges == 0 || dut.core_reset)) begin
+      @(negedge core_clk);
+      edges = edges + 1;
+    end
+    if (dut.core_reset || edges != expected)
+      fail($sformatf("core_clk domain left reset %0d edges after core_rst_n rose with test_mode %0d, expected %0d",
+                     edges, test_mode, expected));
     repeat (6) @(negedge reg_clk);
   endtask
 
@@ -501,25 +721,19 @@ module txlc_gating_review_tb;
       @(negedge core_clk);
   endtask
 
-  initial begin
+  // Table, ring, coefficient and capture traffic with every check on
+  task automatic run_function(input string prefix);
     logic [31:0] data;
     int          first;
     int          word;
     int          found;
-    int          errors_before;
     longint      started;
     logic [31:0] old_last;
-
-    for (int g = 0; g < 19; g++)
-      gated_edges[g] = 0;
-    for (int e = 0; e < 32; e++) begin
-      table_square[e] = 5'd0;
-      table_conjugate[e] = 5'd0;
-    end
-    power_on();
+    int          ring_start;
+    int          history_start;
 
     // Pruning table through its gates, then a core reset alone
-    group = "table";
+    group = {prefix, "table"};
     $display("txlc_gating_review_tb: %s: writing and reading all 32 entries", group);
     for (int e = 0; e < 32; e++)
       write(ADDR_PRUNE + 16'(8 * (e / 4) + e % 4), prune_value(e, 0));
@@ -555,9 +769,12 @@ module txlc_gating_review_tb;
     write(ADDR_PRUNE + 16'(8 * 7 + 3), prune_value(7, 5));
     read_check(ADDR_PRUNE + 16'(8 * 7 + 3), prune_value(7, 5), "table after register reset");
     access(1'b0, ADDR_CAP_RES + 16'd5, 32'd0, data);
+    check_gate_monitor(group);
 
     // Ring and history in traffic at D = 0, 255 and changes of D
-    group = "ring";
+    group = {prefix, "ring"};
+    ring_start = ring_checks;
+    history_start = history_checks;
     $display("txlc_gating_review_tb: %s: D = 0 in traffic", group);
     carriers_on = 1'b1;
     receive_on = 1'b1;
@@ -571,12 +788,13 @@ module txlc_gating_review_tb;
     write(ADDR_ALIGN, 32'd0);
     wait_takes(345);
     $display("txlc_gating_review_tb: %s: %0d ring outputs and %0d history entries checked, %0d errors",
-             group, ring_checks, history_checks, errors);
-    if (ring_checks < 300)
-      fail($sformatf("only %0d ring outputs checked", ring_checks));
+             group, ring_checks - ring_start, history_checks - history_start, errors);
+    if (ring_checks - ring_start < 300)
+      fail($sformatf("only %0d ring outputs checked", ring_checks - ring_start));
+    check_gate_monitor(group);
 
     // Coefficient words written in traffic, then set switches in traffic
-    group = "coefficients";
+    group = {prefix, "coefficients"};
     $display("txlc_gating_review_tb: %s: writing sets 1 and 2 while the carriers run", group);
     for (int address = 8; address < 24; address++) begin
       for (int lane = 0; lane < 4; lane++)
@@ -598,10 +816,13 @@ module txlc_gating_review_tb;
              group, coef_reads, sweeps_of_set[1], sweeps_of_set[2], errors);
     if (sweeps_of_set[1] < 8 || sweeps_of_set[2] < 8)
       fail("too few sweeps of the written sets");
+    check_gate_monitor(group);
 
     // Capture with reads of its memories while it runs
-    group = "capture";
+    group = {prefix, "capture"};
     $display("txlc_gating_review_tb: %s: start, with capture reads while it runs", group);
+    read_waits = 0;
+    back_to_back = 0;
     write(ADDR_CAPTURE, 32'd1);
     first = start_take;
     started = cycle;
@@ -650,22 +871,103 @@ module txlc_gating_review_tb;
       read_check(ADDR_CAP_CAR1 + 16'(k), aligned1[first + k], $sformatf("restarted record sample %0d", k));
     read_check(ADDR_CAP_CAR1 + 16'd1023, old_last, "last sample of the old record");
     $display("txlc_gating_review_tb: %s: restart from carrier %0d, %0d errors", group, first, errors);
+    check_gate_monitor(group);
+  endtask
 
-    // Scan shift and scan capture open every gate
+  // Shift while the streams run and a table write is performed
+  task automatic shift_in_traffic();
+    $display("txlc_gating_review_tb: %s: scan shift in traffic with a table write", group);
+    carriers_on = 1'b1;
+    receive_on = 1'b1;
+    window_begin();
+    repeat (20) @(negedge core_clk);
+    write(ADDR_PRUNE + 16'(8 * 2 + 1), prune_value(2, 7));
+    repeat (20) @(negedge core_clk);
+    window_end("scan shift in traffic", 1'b1);
+    carriers_on = 1'b0;
+    receive_on = 1'b0;
+    repeat (20) @(negedge core_clk);
+  endtask
+
+  initial begin
+    logic [31:0] data;
+    int          errors_before;
+    int          opened;
+    int          fewest;
+    int          read_edges [0:GATES-1];
+
+    for (int g = 0; g < GATES; g++) begin
+      gated_edges[g] = 0;
+      enabled_edges[g] = 0;
+      edges_seen[g] = 0;
+      gate_misses[g] = 0;
+      test_mode_opened[g] = 0;
+      test_mode_closed[g] = 0;
+    end
+    for (int e = 0; e < 32; e++) begin
+      table_square[e] = 5'd0;
+      table_conjugate[e] = 5'd0;
+    end
+    power_on();
+    monitor_on = 1'b1;
+    run_function("");
+
+    // Hold scan_en high with test_mode low, which no mode uses, so that a
+    // gate whose test enable needs test_mode as well fails here
     group = "scan";
     carriers_on = 1'b0;
     receive_on = 1'b0;
     repeat (40) @(negedge core_clk);
-    test_mode = 1'b1;
     scan_en = 1'b1;
-    repeat (2) @(negedge core_clk);
-    count_gated_edges(40, "scan shift");
+    gate_window(10, "scan_en high with test_mode low", 1'b1);
+    check_gate_monitor("scan_en high with test_mode low");
+
+    // Scan capture leaves each gate on its enable, so a closed gate holds
+    // its registers and memory. Capture before a long shift, while the
+    // history entries and capture words differ from one another, so that an
+    // edge through a gate changes them.
     scan_en = 1'b0;
-    count_gated_edges(10, "scan capture");
+    test_mode = 1'b1;
+    repeat (2) @(negedge core_clk);
+    save_state();
+    gate_window(10, "scan capture, enables low", 1'b0);
+    compare_state("scan capture, enables low");
+
+    $display("txlc_gating_review_tb: %s: scan capture with a register read pending", group);
+    for (int g = 0; g < GATES; g++)
+      read_edges[g] = enabled_edges[g];
+    save_state();
+    access(1'b0, ADDR_CTRL, 32'd0, data);
+    compare_state("scan capture with a register read");
+    opened = 0;
+    for (int g = 0; g < GATES; g++) begin
+      if (enabled_edges[g] != read_edges[g])
+        opened = opened + 1;
+    end
+    if (opened != 8)
+      fail($sformatf("scan capture with a register read: %0d gates opened on the pending access, expected 8", opened));
+    else
+      $display("txlc_gating_review_tb: scan capture with a register read: the 8 gates of the table and of four memories opened, the rest held");
+    check_gate_monitor("scan capture with a register read");
+
+    // Scan shift opens every gate, whatever its enable
+    @(negedge core_clk);
     scan_en = 1'b1;
-    count_gated_edges(10, "scan shift after capture");
+    save_state();
+    gate_window(40, "scan shift, enables low", 1'b1);
+    compare_memories("scan shift, enables low");
+    scan_en = 1'b0;
+    save_state();
+    gate_window(10, "scan capture after shift", 1'b0);
+    compare_state("scan capture after shift");
+    scan_en = 1'b1;
+    gate_window(10, "scan shift after capture", 1'b1);
+
+    shift_in_traffic();
     scan_en = 1'b0;
     test_mode = 1'b0;
+    @(negedge core_clk);
+    check_gate_monitor(group);
 
     // Leave test mode through both resets and run traffic again
     group = "after scan";
@@ -678,10 +980,36 @@ module txlc_gating_review_tb;
     carriers_on = 1'b0;
     receive_on = 1'b0;
     repeat (40) @(negedge core_clk);
+    check_gate_monitor(group);
     $display("txlc_gating_review_tb: %s: %0d samples after both resets, %0d errors", group, takes, errors - errors_before);
+
+    // Run the function again with test_mode high and scan_en low, as in scan
+    // capture cycles. Only the reset release may differ.
+    group = "test mode";
+    $display("txlc_gating_review_tb: %s: both resets with test_mode high, then the traffic again", group);
+    test_mode = 1'b1;
+    power_on();
+    run_function("test mode ");
+    carriers_on = 1'b0;
+    receive_on = 1'b0;
+    repeat (40) @(negedge core_clk);
+    group = "test mode";
+    fewest = test_mode_opened[0];
+    for (int g = 0; g < GATES; g++) begin
+      if (test_mode_opened[g] < fewest)
+        fewest = test_mode_opened[g];
+      if (test_mode_opened[g] == 0 || test_mode_closed[g] == 0)
+        fail($sformatf("%s: %s was open at %0d and closed at %0d edges, so its enable was not exercised",
+                       group, gate_name[g], test_mode_opened[g], test_mode_closed[g]));
+    end
+    $display("txlc_gating_review_tb: %s: every one of %0d gates opened and closed on its enable, each open at %0d edges or more",
+             group, GATES, fewest);
+    test_mode = 1'b0;
 
     $display("txlc_gating_review_tb: %0d core cycles, %0d ring outputs, %0d history entries, %0d table cycles, %0d phase reads, %0d capture reads checked",
              cycle, ring_checks, history_checks, table_checks, coef_reads, capture_reads);
+    $display("txlc_gating_review_tb: %0d gated edges of %0d gates checked against their enable and scan_en",
+             monitored_edges * GATES, GATES);
     if (errors == 0)
       $display("REVIEW PASS");
     else
@@ -691,7 +1019,7 @@ module txlc_gating_review_tb;
 
   // Watchdog
   initial begin
-    #(60000.0 * CORE_PERIOD);
+    #(150000.0 * CORE_PERIOD);
     $display("REVIEW FAIL watchdog: %s did not finish", group);
     $finish;
   end
