@@ -61,6 +61,47 @@ proc drives_flip_flops {net} {
 
 set block [ord::get_db_block]
 
+# Move each leaf driver that stands far from its flip-flops to their centre
+# Leaf nets are routed on the signal layers, and the nets above them on M6
+# and M7. In development run T21 a reg_clk leaf driver stood 42 um from its
+# six flip-flops, and the router took that leaf round on M2 and M3 (82 um,
+# 42 vias) to 84 ps of slew at their clock pins at TT, against 60 ps. The
+# detailed placement below legalizes the moved buffers.
+set moved {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set xs {}
+  set ys {}
+  set farthest 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^(SDF|DFF|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {![llength $xs] || $farthest < 30 * [$block getDbUnitsPerMicron]} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] - [$master getWidth]) / 2.0)}]
+  set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys] - [$master getHeight]) / 2.0)}]
+  $inst setLocation $x $y
+  lappend moved [format "%s (%.1f um)" [$inst getName] [expr {$farthest / double([$block getDbUnitsPerMicron])}]]
+}
+detailed_placement
+utl::info FLW 957 "Moved [llength $moved] leaf drivers to their flip-flops: [join $moved {, }]"
+
 # Time the built tree. The SDC is read again, because the port budgets follow
 # the mean clock arrival at the registers. Scan enable and test mode are left
 # free, so that hold repair also sees the shift paths.
