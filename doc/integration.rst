@@ -85,7 +85,11 @@ clock-to-output arc from the block's latest path, so the plain model alone
 is optimistic for hold at the outputs (by up to 19 ps at SS and 11 ps at
 FF in run R3). The early model has the same input checks and the arcs of
 the shortest paths. The functional models hold ``scan_en`` and
-``test_mode`` low and the shift models hold both high. The models carry no
+``test_mode`` low. The shift models and the stand-alone shift constraints
+hold ``test_mode`` high at its port and ``scan_en`` high at the ``SE`` pins
+of the scan flip-flops, and leave the ``scan_en`` port free, because
+OpenSTA passes no clock edge through an ASAP7 ``ICGx1`` whose ``SE`` is
+held at 1 and would leave every flip-flop behind a clock gate untimed. The models carry no
 derates, so apply the 5% on-chip variation and the macros' 10% at the top.
 A Liberty check arc cannot express the ``set_max_delay
 -ignore_clock_latency`` on the raw resets, so bound ``core_rst_n`` and
@@ -263,6 +267,16 @@ stages is odd. Chain 0 begins with the ``reg_clk`` flip-flops and a
 lockup latch (``DLLx1`` on ``reg_clk``). No chain ends on a
 synchronizer's first stage, and the reset synchronizers stay out of the
 chains, bypassed by ``test_mode``.
+
+Every clock gate takes ``scan_en`` as its test enable, from release 1.4
+on. While ``scan_en`` is high every gate is open and the chains shift
+through the gated flip-flops. In a capture cycle (``scan_en`` low,
+``test_mode`` high) each gate passes the edge only under its functional
+enable, so a gated flip-flop whose enable is low keeps its shifted-in
+value, and a pattern must expect that. The SRAMs stay out of the chains
+and take a capture edge only through their gates. With ``test_mode``
+high each domain leaves reset two cycles of its own clock after its port
+rises, not four.
 
 .. table:: Scan chains of release 1.3 (``scripts/scan_shift.py`` on the final netlist of run R17)
 

@@ -431,6 +431,36 @@ timing figures are estimates.
      -
      -
      -
+   * - T21
+     - 8afa9b5
+     - first run of release 1.4's RTL (``scan_en`` test enables, one-hot capture select, fanout limit 64): the global-route check stopped the flow on 24 pins at SS and 16 at FF, long 2-pin nets behind small buffers (``grt_check.rst``)
+     - +11.3 (global route)
+     - 0
+     - +15.0 ps (global route)
+     - 0 (12.07%)
+     -
+     -
+     -
+   * - T21, second pass
+     - 18d56c6
+     - the same build from placement, with long wires split at 60 um: global-route check passed; sign-off failed ``clocks`` on a ``reg_clk`` leaf at 84.1 ps of clock pin slew at TT (6 pins), every other check passed, ``electrical`` with no pin over (worst slew 0.284 ns at SS); ``make view-set``: 172 of 172 (``shift_timing.rst``)
+     - +20.0
+     - 0
+     - +10.6 ps at FF
+     - 0 (12.08%)
+     - 0 router, 0 judged
+     - 6,961
+     - 54,860
+   * - T21, third pass
+     - edadd02
+     - the same build from the clock tree stage, with far leaf drivers moved to their flip-flops (12 moved): every sign-off check passed but ``record`` (run without ``--record``), every own script passed, power 33.9 mW
+     - +20.0
+     - 0
+     - +12.6 ps at FF
+     - 0 (12.09%)
+     - 0 router, 0 judged
+     - 6,968
+     - 54,953
 
 Runs marked "working tree" used RTL and scripts between two commits, while
 the RTL and flow were still being written; P3 is the first run of committed
