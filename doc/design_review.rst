@@ -257,12 +257,12 @@ checked.
    * - DR36
      - The twelve select flip-flops replace four, so release 1.4 has 4,834 scan flip-flops in chains of 605, 605 and six of 604. The integration notes' chain table (4,826 flip-flops, chains 0 and 1 of 604 not inverted, 2 to 7 of 603 inverted) then gives every chain a wrong length and a wrong output polarity, because a chain inverts when its length is odd.
      - minor
-     - Open. The integration notes take the chain table from ``scripts/scan_shift.py`` on release 1.4's final netlist.
-     - ``scripts/scan_shift.py`` on the netlist stitched after global placement: chains 0 and 1 return after 605 cycles inverted, chains 2 to 7 after 604 not inverted
+     - The integration notes' chain table comes from ``scripts/scan_shift.py`` on the final netlist of release run R21.
+     - ``scripts/scan_shift.py`` in ``make signoff`` (R21: chains 0 and 1 return after 605 cycles inverted, chains 2 to 7 after 604 not inverted)
    * - DR37
      - The integration notes (section Test) still say that chain 7 ends behind a clock gate which ``test_mode`` opens. With release 1.4, ``test_mode`` high and ``scan_en`` low leave every gate on its functional enable, so a test program written from that sentence expects gated flip-flops to capture when they hold.
      - minor
-     - Open. The integration notes say that ``scan_en`` opens the gates, as the specification and the interface now do.
+     - The integration notes (section Test) say that ``scan_en`` opens the gates in shift and that a capture cycle passes an edge only under the functional enable, as the specification and the interface do.
      - review bench, scan capture windows
    * - DR38
      - The section Test of the specification says that with ``test_mode`` high each reset takes effect and releases straight from its pin. The release still passes the two reset pipeline flip-flops, so a domain leaves reset two edges after its port rises instead of four. The locked bench's ring, core_reset and reg_reset runs fail with ``test_mode`` high from this difference alone.

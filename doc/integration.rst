@@ -69,14 +69,31 @@ every arc.
    ``txlc_shift_ss.sdc``, ``txlc_shift_ff.sdc``        stand-alone scan shift constraints, one corner each
    ==================================================  ===============================================================
 
-Release 1.3 was laid out again from its RTL on release 1.2's outline,
-pins and pin order, and ``make views`` checks that its ``txlc.lef`` and
-``txlc_pins.csv`` are byte-equal to release 1.2's (and so to 1.1's). A top
-that holds release 1.2 keeps its floorplan, LEF and pin placement, and
-takes release 1.3's Liberty pairs, netlist, SPEF, GDS and stand-alone SDC.
-The block's clock arrivals, scan chain lengths and power change, as the
-sections below give. The function at the ports and registers is release
-1.2's.
+Releases 1.3 and 1.4 were each laid out again from their RTL on release
+1.2's outline, pins and pin order, and ``make views`` checks that their
+``txlc.lef`` and ``txlc_pins.csv`` are byte-equal to release 1.2's (and
+so to 1.1's). A top that holds release 1.2 or 1.3 keeps its floorplan,
+LEF and pin placement, and takes release 1.4's Liberty pairs, netlist,
+SPEF, GDS and stand-alone SDC. The function at the ports and registers is
+release 1.2's.
+
+What a top updates from release 1.3 to release 1.4:
+
+- The clock gates' test enable. Every gate's ``SE`` is now driven from
+  ``scan_en``, not ``test_mode`` (section Test). A top's test program
+  and ATPG set-up must treat the gates as open in shift only, and closed
+  in capture where their functional enable is low.
+- The shift constraints. Release 1.3's stand-alone shift SDC held
+  ``scan_en`` at 1 at its port, so OpenSTA left every flip-flop behind a
+  clock gate unclocked and ``scan_in[6]``, ``scan_in[7]`` and
+  ``scan_out[7]`` untimed. Release 1.4's holds ``scan_en`` at 1 at the
+  ``SE`` pins of the scan flip-flops and leaves the port free, so a top
+  that reads it times all 16 scan ports and the port's path to each
+  gate's ``SE`` pin. Replace any copy of release 1.3's shift SDC.
+- The clock arrivals, scan chain lengths and power, as the sections below
+  give. The mean ``core_clk`` arrival is 8.5 ps later at SS and the mean
+  ``reg_clk`` arrival 18.8 ps earlier, so a top balanced to release 1.3's
+  views moves its clocks to the block by those amounts (section Clocks).
 
 Read each corner's models as a pair, after the standard-cell libraries of
 that corner: the plain model with ``read_liberty -max`` and the ``_early``
@@ -127,27 +144,25 @@ there, or closer together. A coarser top grid raises the block's drop.
    ==========================================  ===========================================
    Figure                                      Value
    ==========================================  ===========================================
-   Power on the sustained workload, TT         33.5 mW by sign-off (run R17), of it 6.9 mW
+   Power on the sustained workload, TT         33.9 mW by sign-off (run R21), of it 6.9 mW
                                                the drop analysis' fixed macro figures
-   Static drop of the block, VDD / VSS         0.91% (6.3 mV), worst rail
+   Static drop of the block, VDD / VSS         0.75% / 0.82% (5.3 / 5.7 mV), run R21
    ==========================================  ===========================================
 
-The block's power changes with what it does, because release 1.3 gates
-the clocks of its SRAMs, its history line and its pruning table. The
-project's own estimate (``make mode-power``: a gate-level run of the final
-netlist, activity cut to the active window, TT with the routed parasitics,
-no glitches and no fixed macro figures) gives these figures for run R17,
-whose layout differs from the release's only in the routed repair and the
-leakage stage.
+The block's power changes with what it does, because it gates the clocks
+of its SRAMs, its history line and its pruning table. The project's own
+estimate (``make mode-power``: a gate-level run of the final netlist,
+activity cut to the active window, TT with the routed parasitics, no
+glitches and no fixed macro figures) gives these figures for run R21.
 
-.. table:: Own power estimate per mode, run R17, TT (mW)
+.. table:: Own power estimate per mode, run R21, TT (mW)
 
    ========================================  ========  ==========================================
    Activity                                  Total     Capture unit (three memories)
    ========================================  ========  ==========================================
-   Sustained workload, one sample per 8      30.5      0.58 (0.13 each, no capture running)
+   Sustained workload, one sample per 8      31.0      0.59 (0.13 each, no capture running)
    cycles, no capture
-   Capture run at 122.88 MS/s, from the      31.8      0.95 (0.21 each)
+   Capture run at 122.88 MS/s, from the      32.4      0.97 (0.21 each)
    first to the last capture write
    ========================================  ========  ==========================================
 
@@ -161,8 +176,9 @@ A compiled SRAM whose Liberty charges a deselected cycle less than a
 selected one would show a smaller saving, and a top should budget the
 macros from its own SRAM views.
 
-The worst drop of both rails sits near the north edge above the ring
-macro, 11.6 um beyond the last row of VDD feed points.
+In run R21 the worst drop of VDD sits beside the west edge of the ring
+macro, at (113.8, 62.4) um, and that of VSS on the south edge at
+(128.3, 4.3) um, both at clock buffers below the trunk tap ``clock_trunk_tap_1``.
 
 The drop limit is 3% of the supply on each rail for the block and the top
 together, since their drops add. The block's grid is designed for 2%.
@@ -177,30 +193,35 @@ Both enter on the west edge, ``core_clk`` at its middle. Inside the block
 trees, and the SRAM clock pins are clocked ahead of the flip-flops to
 cover the macros' hold.
 
-.. table:: Clock arrivals of release 1.3 (run R17), routed (latest and median from ``scripts/check_clock.tcl`` without derates, mean from sign-off)
+.. table:: Clock arrivals of release 1.4 (run R21), routed (latest and median from ``scripts/check_clock.tcl`` without derates, mean from sign-off)
 
    ============  =======================  =======================  ============================
    Clock         Latest flip-flop, SS/FF  Median, SS/FF            Mean used by the port
                                                                    budgets, SS/TT/FF
    ============  =======================  =======================  ============================
-   ``core_clk``  276.1 / 183.7 ps         263.9 / 171.5 ps         257.8 / 199.1 / 168.4 ps
-   ``reg_clk``   275.0 / 177.0 ps         268.2 / 171.9 ps         265.6 / 203.9 / 170.0 ps
+   ``core_clk``  285.1 / 188.8 ps         270.1 / 175.0 ps         266.3 / 206.2 / 173.1 ps
+   ``reg_clk``   255.0 / 166.4 ps         250.2 / 162.0 ps         246.8 / 190.4 / 159.7 ps
    ============  =======================  =======================  ============================
 
-The ``core_clk`` flip-flops spread over 24.5 ps at SS and 23.6 ps at FF
-(goal 30 ps). Release 1.3's mean ``core_clk`` arrival is 19.4 ps earlier
-at SS than release 1.2's (277.2 / 214.3 / 180.5 ps in run R15), because
-its clock gates left the trunk's feeds, so a top balanced to release
-1.2's views must move its clock to the block by that much. The SRAM clock
-pins arrive 53.5 to 59.0 ps ahead of the flip-flops' median at SS and 28.8
-to 42.2 ps at FF, on purpose, to cover the macros' hold. The block's
-internal hold margin at FF is +13.3 ps in both modes, from sign-off.
+The ``core_clk`` flip-flops spread over 24.7 ps at SS and 22.7 ps at FF
+(goal 30 ps). Against release 1.3 (run R17: 257.8 / 199.1 / 168.4 ps for
+``core_clk`` and 265.6 / 203.9 / 170.0 ps for ``reg_clk``), the mean
+``core_clk`` arrival is 8.5 ps later at SS, 7.1 ps at TT and 4.7 ps at FF,
+and the mean ``reg_clk`` arrival 18.8 ps earlier at SS, 13.5 ps at TT and
+10.3 ps at FF. Release 1.4's clock tree stage moves each leaf driver whose
+farthest flip-flop lies 30 um or more away to the middle of its
+flip-flops, four of them on ``reg_clk``. A top balanced to release 1.3's
+views must move its clocks to the block by these amounts. The SRAM clock
+pins arrive 55.5 to 89.1 ps ahead of the flip-flops' median at SS and 35.9
+to 52.3 ps at FF, on purpose, to cover the macros' hold. The capture
+memories lead by the most (85 to 89 ps at SS). The block's internal hold
+margin at FF is +12.6 ps in both modes, from sign-off.
 
 Treat the mean arrival in the table as the block's clock latency when you
 balance your tree: the port budgets below count from it, so your
 flip-flops that talk to the block must see their clock at the block's pin
 plus that latency. A copy inside a hierarchy can lose a few picoseconds
-of hold against the block timed alone, and the block leaves 13.3 ps at FF,
+of hold against the block timed alone, and the block leaves 12.6 ps at FF,
 so time the top flat with the block's netlist and SPEF, or keep that
 margin in your own paths.
 
@@ -278,19 +299,35 @@ and take a capture edge only through their gates. With ``test_mode``
 high each domain leaves reset two cycles of its own clock after its port
 rises, not four.
 
-.. table:: Scan chains of release 1.3 (``scripts/scan_shift.py`` on the final netlist of run R17)
+.. table:: Scan chains of release 1.4 (``scripts/scan_shift.py`` on the final netlist of run R21)
 
    =======  =================================  =============  ================================
    Chain    Flip-flops                         Output         First and last element
    =======  =================================  =============  ================================
-   0        604 (79 on ``reg_clk``, a latch)   not inverted   ``u_reg_port.address_hold[15]``,
-                                                              ``g_lane[1].u_lane.coefficient_lane[22]``
-   1        604                                not inverted   by location, see the run record
-   2 to 7   603 each                           inverted       by location, see the run record
+   0        605 (79 on ``reg_clk``, a latch)   inverted       ``reg_reset_pipe[0]``,
+                                                              ``g_lane[0].u_lane.basis_q[10]``
+   1        605                                inverted       ``g_lane[0].u_lane.qi_high[14]``,
+                                                              ``g_lane[0].u_lane.ii_high[14]``
+   2        604                                not inverted   ``g_lane[0].u_lane.iq_high[10]``,
+                                                              ``g_lane[0].u_lane.ii_high[11]``
+   3        604                                not inverted   ``g_lane[1].u_lane.basis_q[9]``,
+                                                              ``g_lane[1].u_lane.iq_high[9]``
+   4        604                                not inverted   ``g_lane[1].u_lane.iq_high[11]``,
+                                                              ``g_lane[1].u_lane.iq_high[4]``
+   5        604                                not inverted   ``g_lane[1].u_lane.qi_high[1]``,
+                                                              ``g_lane[1].u_lane.qq_high[2]``
+   6        604                                not inverted   ``g_lane[1].u_lane.conjugate_i[5]``,
+                                                              ``g_lane[1].u_lane.conjugate_i[9]``
+   7        604                                not inverted   ``g_lane[1].u_lane.qi_low[8]``,
+                                                              ``u_history.square_history[476]``
    =======  =================================  =============  ================================
 
-Release 1.3 has 4,826 scan flip-flops, and its chains were stitched anew,
-so chain 1 has 604 flip-flops and chain 3 603 (release 1.2: chains 0 and
-3 had 604). Chain 7 ends on a history flip-flop behind a clock gate,
-which ``test_mode`` opens. Shift a chain for as many cycles as it has
-flip-flops before its first bit appears at ``scan_out[i]``.
+Release 1.4 has 4,834 scan flip-flops, eight more than release 1.3,
+because the capture's read select is held in twelve one-hot flip-flops in
+place of four. Its chains were stitched anew, so chains 0 and 1 have 605
+flip-flops and invert, and the others have 604 and do not (release 1.3:
+604 in chains 0 and 1, not inverted, and 603 in the others, inverted).
+Chain 7 ends on a history flip-flop behind a clock gate, which passes
+every shift edge because ``scan_en`` is high. Shift a chain for as many
+cycles as it has flip-flops before its first bit appears at
+``scan_out[i]``.

@@ -678,8 +678,14 @@ Each trunk wire takes 5 of the M6 tracks. The M6 straps of the grid
 tracks free over the core height, and the macro grids add no M6, so
 the trunk and the signals that cross the pillars on M6 fit.
 
-Once the local trees are built, ``flow/cts_finish.tcl`` balances them at
-SS with placement parasitics. The root of each tap's local tree is
+Once the local trees are built, ``flow/cts_finish.tcl`` first moves each
+leaf driver whose farthest flip-flop lies 30 um or more away to the middle
+of its flip-flops and legalizes it. The router puts leaf nets on the
+signal layers, and a long leaf taken round on M2 and M3 breaks the 60 ps
+clock pin slew limit at TT (84 ps on a ``reg_clk`` leaf of 82 um in
+development run T21). Release run R21 moved 12 drivers, four of them on
+``reg_clk``. The stage then balances the trees at SS with placement
+parasitics. The root of each tap's local tree is
 delayed and sized towards the latest tap's mean arrival, and each clock
 gate's branch towards the mean arrival of the free flip-flops. A leaf more
 than 8 ps early then gets a delay buffer ahead of its driver, sized to the

@@ -317,3 +317,32 @@ A fakeram macro's Liberty charges 1.345 pJ on every edge of its clock pin
 and almost nothing for an access, so the macros' saving is that of the
 model. A compiled SRAM whose Liberty charges a deselected cycle less than
 a selected one would show a smaller saving.
+
+Release 1.4 against release 1.3
+-------------------------------
+
+Release 1.4 moves the gates' test enable to ``scan_en``, makes the
+capture's read select one-hot and splits long wires at placement. Run R21
+laid it out from commit bde1a6d, and its sign-off power check gave
+33.9 mW on the same workload, corner and method. ``power_r21.txt`` is this
+script's output on R21's sign-off folder.
+
+.. table:: Power by group on the workload, TT (mW; macro figures are estimates)
+
+   ==========================  ======  ======  =======
+   Group                       R17     R21     Change
+   ==========================  ======  ======  =======
+   Clock network               3.152   3.242   +0.090
+   Registers                   5.932   5.933   +0.001
+   Combinational logic         13.773  14.149  +0.376
+   Macros                      3.016   3.029   +0.013
+   Leakage, every cell         0.696   0.693   -0.003
+   ``power.macro_mw``          6.900   6.900   0
+   Total                       33.468  33.946  +0.478
+   ==========================  ======  ======  =======
+
+By unit, the four lanes add 0.23 mW and 1,256 cells, most of them the
+buffers that split wires over 60 um, the clock tree adds 0.09 mW with 19
+more cells, and the capture unit 0.05 mW. The gates are open in the same
+share of cycles as in R17, since ``scan_en`` is low in the workload.
+
