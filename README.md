@@ -191,7 +191,6 @@ changed it for DR12 to DR14, release 1.2 added the clip flag, release 1.3
 the clock gates, and release 1.4 the gates' test enable and the one-hot
 capture select.
 
-
 ## Using the repository
 
 You need the tools of the ASAP7 flow as installed on the build machine:
@@ -203,11 +202,12 @@ as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model test, four-state check, the clock gating review bench, bench with mutants and coverage (the gating bench included), flow through global placement, early sign-off, floorplan and Vt checks |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `leakage`, `final` | the flow stages, each rerun when the content of its inputs changes; `eco` balances the clocks on the routed parasitics and repairs what they still miss with every other wire held, `leakage` swaps logic cells to slower flavors where slack allows |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `leakage`, `final` | the flow stages, each rerun when the content of its inputs changes; `grt` stops on any pin that the global-route slew check finds over its limit, `eco` balances the clocks on the routed parasitics and repairs what they still miss with every other wire held, `leakage` swaps logic cells to slower flavors where slack allows |
 | `make signoff` | the flow, `signoff run signoff/txlc.toml` and the project's own checks (`SIGNOFF_ARGS=--record` records the figures) |
 | `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty pairs at SS and FF for both modes, netlist, SPEF, stand-alone SDC for both modes, the pin order file, and their check; the LEF and pin order must equal release 1.2's (`flow/frozen_views.sha256`) |
 | `make power-report` | the last sign-off run's power by group, unit and macro (`scripts/power_breakdown.py`) |
 | `make mode-power` | the project's own power estimate of the workload and of a running capture, from a gate-level run of the final netlist |
 
 Documents are in doc/: the specification, the interface, the design review
-and the integration notes. Run records are in runs/.
+and the integration notes. Run records are in runs/: runs/runs.rst lists
+every run with its commit and result, and names the record of each.
