@@ -27,7 +27,7 @@ RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.
 
 SYNTH_INPUTS := $(RTL) constraints/func.sdc
 FLOORPLAN_INPUTS := flow/floorplan_size.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pin_order.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/scan_stitch.tcl flow/place_repair.tcl
+PLACE_INPUTS := flow/scan_stitch.tcl flow/spare_cells.tcl flow/spare_clusters.csv flow/spare_kinds.csv flow/place_repair.tcl
 CTS_INPUTS := flow/cts_prepare.tcl flow/clock_trunk.tcl flow/cts_finish.tcl flow/timing_modes.tcl constraints/func.sdc constraints/shift.sdc
 GRT_INPUTS := flow/route_report.tcl flow/grt_electrical.tcl
 ROUTE_INPUTS := flow/detail_route_prepare.tcl

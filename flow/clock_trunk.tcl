@@ -45,12 +45,15 @@ foreach row [$block getRows] {
 }
 
 # Create one placed trunk buffer
-proc trunk_buffer {name x y input} {
+proc trunk_buffer {name x y input {master ""}} {
   set block [ord::get_db_block]
   set site [[lindex [$block getRows] 0] getSite]
   set site_width [$site getWidth]
   set x0 [[$block getCoreArea] xMin]
-  set buffer [odb::dbInst_create $block $::trunk_master $name]
+  if {$master eq ""} {
+    set master $::trunk_master
+  }
+  set buffer [odb::dbInst_create $block $master $name]
   set output [odb::dbNet_create $block "${name}_out"]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $input
@@ -60,10 +63,41 @@ proc trunk_buffer {name x y input} {
   return $output
 }
 
-# Run the trunk from the pin to the centre. The pin drives it directly: a
-# root buffer beside the pin added one more stage of insertion delay.
-set root_net $clock_net
+# Run the trunk from the pin to the centre through root buffers spaced
+# evenly along the wire. The tree builder's wire repair splits any clock net
+# longer than the resizer's longest wire for a buffer (find_max_wire_length
+# over the cells in use, 161.6 um here): in release 1.4 it put wire6003, a
+# BUFx12f, half way along the 161 um net that carried the centre buffer,
+# both gate feeds and the memory branch. Each stretch is held 10% under that
+# length, for the spread of its loads and their legalization. A root buffer
+# beside the pin only adds a stage of insertion delay.
 set centre [expr {($span_west + $span_east) / 2}]
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set root_length [expr {abs($centre - $pin_x) + abs($trunk_y - $pin_y)}]
+set_dont_use $::env(DONT_USE_CELLS)
+set stretch_limit [expr {0.9 * [rsz::find_max_wire_length] * 1e6 * $microns}]
+set root_buffers [expr {max(0, int(ceil($root_length / $stretch_limit)) - 1)}]
+set root_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set root_net $clock_net
+set root_nets {}
+for {set index 0} {$index < $root_buffers} {incr index} {
+  set fraction [expr {($index + 1) / double($root_buffers + 1)}]
+  set wanted_y [expr {$pin_y + $fraction * ($trunk_y - $pin_y)}]
+  set root_y $trunk_y
+  foreach row [$block getRows] {
+    set row_y [lindex [$row getOrigin] 1]
+    if {abs($row_y - $wanted_y) < abs($root_y - $wanted_y)} {
+      set root_y $row_y
+    }
+  }
+  set root_net [trunk_buffer clock_trunk_root_$index [expr {$pin_x + $fraction * ($centre - $pin_x)}] $root_y \
+    $root_net $root_master]
+  lappend root_nets $root_net
+}
+utl::info FLW 952 [format "Clock root: %.1f um from the pin to the centre, %d BUFx12f root buffers, stretches up to %.1f um." \
+  [expr {$root_length / double($microns)}] $root_buffers [expr {$stretch_limit / $microns}]]
 set length [expr {$span_east - $span_west}]
 set level_nets [list [trunk_buffer clock_trunk_centre $centre $trunk_y $root_net]]
 set level_xs [list $centre]
@@ -133,7 +167,7 @@ foreach iterm $gates {
 }
 
 set ::clock_trunk_taps [lmap net $tap_nets {$net getName}]
-set ::clock_trunk_nets [concat [list [$clock_net getName]] [lmap net $inner_nets {$net getName}]]
+set ::clock_trunk_nets [concat [list [$clock_net getName]] [lmap net [concat $root_nets $inner_nets] {$net getName}]]
 utl::info FLW 950 [format "Clock trunk at y %.2f um over x %.1f to %.1f um: %d taps %.1f um apart, %d flip-flops, %d clock gates." \
   [expr {$trunk_y / double($microns)}] [expr {$span_west / double($microns)}] [expr {$span_east / double($microns)}] \
   [llength $tap_nets] [expr {$zone_width / $microns}] [llength $flops] [llength $gates]]

@@ -42,6 +42,9 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Spare cells go in after the chains are stitched, so that no spare joins a
+# chain, and ahead of the first repair, fixed and dont_touch
+export PRE_RESIZE_TCL = $(FLOW_DIR)/spare_cells.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # Clock tree

@@ -257,7 +257,7 @@ set candidates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]
-      || [dict exists $clock_cells [$inst getName]]} {
+      || [dict exists $clock_cells [$inst getName]] || [$inst isDoNotTouch]} {
     continue
   }
   dict set candidates [$inst getName] 1

@@ -29,6 +29,9 @@ class Failure(Exception):
     pass
 
 
+SPARE_PREFIX = "spare_"
+
+
 def say(text):
     print(f"scan_shift: {text}", flush=True)
 
@@ -383,13 +386,20 @@ def check_chains(netlist, drivers, chains):
     if max(lengths) - min(lengths) > 1:
         problems.append(f"chain lengths differ by {max(lengths) - min(lengths)} flip-flops ({min(lengths)} to {max(lengths)})")
 
-    # Check that every scan flip-flop sits in exactly one chain
-    scan_flops = {name for name, (cell, pins) in netlist.instances.items() if is_scan_flop(cell)}
+    # Check that every scan flip-flop but the spares sits in exactly one chain.
+    # A spare's clock, scan input and scan enable stay tied until an ECO uses it.
+    spares = {name for name, (cell, pins) in netlist.instances.items()
+              if is_scan_flop(cell) and name.startswith(SPARE_PREFIX)}
+    scan_flops = {name for name, (cell, pins) in netlist.instances.items() if is_scan_flop(cell)} - spares
     placed = {}
     for index, (elements, inversions) in enumerate(chains):
         for name, kind in elements:
             if kind == "flop":
                 placed.setdefault(name, []).append(index)
+    chained_spares = sorted(spares & set(placed))
+    if chained_spares:
+        problems.append(f"{len(chained_spares)} spare flip-flops are in a chain, for example {chained_spares[0]}")
+    say(f"{len(spares)} spare flip-flops stay out of the chains")
     missing = sorted(scan_flops - set(placed))
     if missing:
         problems.append(f"{len(missing)} scan flip-flops are in no chain, for example {', '.join(short_name(name) for name in missing[:5])}")
