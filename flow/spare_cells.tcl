@@ -70,20 +70,22 @@ foreach kind $kinds {
 }
 
 # Occupied stretches of each row: macros, taps, blockages and spares
+# ORFS sources this hook inside a procedure, so the procedures share
+# globals by their full names.
 set rows [$block getRows]
-set row_height [[[lindex $rows 0] getSite] getHeight]
+set ::spare_rows $rows
+set ::spare_row_height [[[lindex $rows 0] getSite] getHeight]
+set row_height $::spare_row_height
 set site_width [[[lindex $rows 0] getSite] getWidth]
-set taken [dict create]
+set ::spare_taken [dict create]
 proc spare_take {y x0 x1} {
-  global taken
-  dict lappend taken $y [list $x0 $x1]
+  dict lappend ::spare_taken $y [list $x0 $x1]
 }
 proc spare_free {y x0 x1} {
-  global taken
-  if {![dict exists $taken $y]} {
+  if {![dict exists $::spare_taken $y]} {
     return 1
   }
-  foreach stretch [dict get $taken $y] {
+  foreach stretch [dict get $::spare_taken $y] {
     lassign $stretch a b
     if {$x0 < $b && $x1 > $a} {
       return 0
@@ -92,10 +94,9 @@ proc spare_free {y x0 x1} {
   return 1
 }
 proc spare_cover {box} {
-  global rows row_height
-  foreach row $rows {
+  foreach row $::spare_rows {
     set y [lindex [$row getOrigin] 1]
-    if {$y < [$box yMax] && $y + $row_height > [$box yMin]} {
+    if {$y < [$box yMax] && $y + $::spare_row_height > [$box yMin]} {
       spare_take $y [$box xMin] [$box xMax]
     }
   }
