@@ -55,7 +55,7 @@ endef
 
 .PHONY: all synth floorplan gp place cts grt route eco leakage final signoff views checks check-floorplan check-vt \
 	check-overflow check-clock check-cells early ci ci-function ci-flow clean-flow power-report mode-power gating-review \
-	view-set FORCE
+	view-set spare-map FORCE
 
 all: final
 
@@ -181,7 +181,8 @@ SIGNOFF_CHECKS := \
 	"$(PYTHON) scripts/check_floorplan.py $(RESULTS)/6_final.odb" \
 	"$(PYTHON) scripts/check_overflow.py $(LOGS)/5_1_grt.log" \
 	"openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_clock.tcl" \
-	"$(PYTHON) scripts/check_cells.py $(RESULTS)/6_final.odb"
+	"$(PYTHON) scripts/check_cells.py $(RESULTS)/6_final.odb" \
+	"$(PYTHON) scripts/check_spares.py $(RESULTS)/6_final.odb"
 
 signoff: $(WORK)/final.stamp
 	@failed=0; total=0; \
@@ -205,6 +206,7 @@ ci-function: gating-review
 	$(PYTHON) tests/test_model.py
 	sh tests/run_xcheck.sh
 	$(PYTHON) scripts/gen_pin_order.py --check flow/pin_order.tcl
+	$(PYTHON) scripts/spare_plan.py --check flow/spare_clusters.csv
 	signoff run signoff/txlc.toml --only lock,design,bench,mutants,coverage --out build/ci/function -j 6
 
 # Review bench of the clock gating. It reads the gated clocks inside the
@@ -224,6 +226,18 @@ ci-flow: $(WORK)/gp.stamp
 	signoff run signoff/txlc.toml --early $(RESULTS)/3_3_place_gp.odb --out build/ci/early
 	$(PYTHON) scripts/check_floorplan.py --global-placement $(RESULTS)/3_3_place_gp.odb
 	$(PYTHON) scripts/check_vt_share.py $(RESULTS)/3_3_place_gp.odb
+
+# Map a change's logic onto the spare kinds, as a metal-only ECO takes it.
+# Release 1.2's clip flag logic is the default, because it sizes the plan.
+SPARE_CHANGE ?= eco/clip_logic.sv
+SPARE_TOP ?= txlc_clip_logic
+SPARES := $(CURDIR)/build/spares
+spare-map:
+	mkdir -p $(SPARES)
+	$(PYTHON) scripts/spare_liberty.py --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(SPARES)/spare_kinds.lib
+	cd $(SPARES) && TMPDIR=/tmp yosys -q -l map.log -p "read_slang $(CURDIR)/$(SPARE_CHANGE) --top $(SPARE_TOP); \
+		synth -top $(SPARE_TOP) -flatten; abc -liberty spare_kinds.lib -D 941; opt_clean -purge; tee -o map_stat.txt stat"
+	grep -E '_ASAP7|cells$$' $(SPARES)/map_stat.txt
 
 # Power of the last sign-off run, split by group, unit and macro
 power-report:

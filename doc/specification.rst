@@ -624,6 +624,140 @@ together they never close the centre from north to south. Signals cross
 macros on M5 to M7, because the macros block M1 to M4. Pins on the north
 and south edges use M5 and M7, and pins on the west edge M4 and M6.
 
+Spare cells
+-----------
+
+The base layers hold spare cells, so that a functional change after
+tape-out can be made in the metal and via layers alone. The spares are
+unused gates and flip-flops with their inputs tied and their outputs
+open. A change disconnects a spare from its tie, wires it into the logic
+and leaves every cell, fill cell and implant where it was.
+
+Release 1.2's clip flag is the size of one change: 117 gates and one
+flip-flop (runs/eco_clip.rst). Mapped by the same ABC call onto the spare
+kinds alone (``make spare-map``, ``eco/clip_logic.sv``), its logic takes
+137 gates. The spare kinds are LVT, as synthesis maps, because the
+threshold flavour is an implant and cannot change in metal. The mix is
+that of the mapped change, together with a buffer for longer wires and
+two scan flip-flops a cluster.
+
+.. table:: Spare kinds
+
+   =================  ===========  ==================  ==============  ==========
+   Kind (LVT)         Per cluster  Clip flag, mapped   Seven clusters  Block
+   =================  ===========  ==================  ==============  ==========
+   ``INVx2``          6            38                  42              240
+   ``AND2x2``         4            22                  28              160
+   ``AO21x1``         3            18                  21              120
+   ``OR2x2``          2            10                  14              80
+   ``AO22x1``         2            9                   14              80
+   ``NAND2x1``        2            8                   14              80
+   ``OA21x2``         2            8                   14              80
+   ``OA22x2``         1            6                   7               40
+   ``OAI22x1``        1            6                   7               40
+   ``AOI21x1``        1            3                   7               40
+   ``AOI22x1``        1            1                   7               40
+   ``OAI21x1``        1            1                   7               40
+   ``NOR2x1``         1            2                   7               40
+   ``XOR2x1``         1            2                   7               40
+   ``XNOR2x1``        1            3                   7               40
+   ``BUFx4``          1            0                   7               40
+   ``SDFHx1``         2            1 (flip-flop)       14              80
+   ``TIELOx1``        3            ties                21              120
+   Total              35           138                 245             1,400
+   =================  ===========  ==================  ==============  ==========
+
+A spare must lie close to the logic that it joins. Placement splits every
+wire over 60 um, and a change adds no buffer of its own, so the wire from
+the tapped net to a spare and on to its load must stay under that length.
+Every flip-flop therefore lies within 30 um, centre to centre along the
+routing directions, of a spare of each kind.
+
+The block holds 40 identical clusters (``flow/spare_clusters.csv``,
+written by ``scripts/spare_plan.py``). Their centres lie in three rows at
+one sixth, one half and five sixths of the core height, with the middle
+row 4.32 um (16 rows) below the clock trunk's row, 24 um apart along each
+row and staggered by 12 um from row to row. A centre within 3 um of a
+macro keep-out moves to the nearest point 3 um clear of it, which puts
+clusters in both channels between the capture macros, and a centre within
+12 um of another is dropped. Every free point of the core then lies
+within 28.3 um of a centre, which leaves 1.7 um for a cluster's own width.
+
+.. table:: Clusters by placement region
+
+   ==============  ==========  ========
+   Region          x (um)      Clusters
+   ==============  ==========  ========
+   West end        2 to 42     5
+   Square side     42 to 97    7
+   Centre          97 to 142   6
+   Conjugate side  142 to 185  4
+   East lanes      185 to 220  4
+   Band            220 to 267  6
+   Capture         267 to 342  8
+   ==============  ==========  ========
+
+A change of the size of the clip flag must fit in any zone where one can
+land. On the placement of run R21 the clusters within 30 um of a zone's
+flip-flops number 16 for the register port and status logic, 31 for the
+stream, coefficient and capture control, 7 for the reduction and
+subtractor, 27 for the lanes and 19 for the crossbar and history. The
+reduction and subtractor is the smallest, so each cluster holds a seventh
+of the mapped change of each kind, rounded up, and seven clusters hold
+245 cells against the 138 that the change needs.
+
+Each cluster fills a window 3.78 um wide around its centre, row by row
+outward from the centre row, on free sites between the tap cells. Its
+35 cells take about 14.3 um of row, or four rows. The three tie cells
+stand first, and each ties up to 26 inputs low, well inside the SDC's
+fanout limit of 64 and within the cluster's few micrometres. Every input
+of every spare is tied, flip-flops' ``CLK``, ``D``, ``SE`` and ``SI``
+included, and no output is connected.
+
+The spare flip-flops draw no clock power and are not sinks of either
+clock tree, so the skew and insertion goals and the chains do not count
+them. A change connects a spare flip-flop's ``CLK`` to the nearest leaf
+net of its clock, ``core_clk`` or ``reg_clk``, which adds one clock pin to
+that leaf. Any cluster can therefore serve either domain, and 12 clusters
+lie within 30 um of one of the 81 ``reg_clk`` flip-flops in run R21. ASAP7's scan
+flip-flop has no reset, and the design's resets are synchronous, so a
+reset takes a spare ``AND2x2`` on the D input. A new flip-flop enters a
+chain of 604 flip-flops (six of the eight chains) on its ``SI`` and
+``QN`` pins, with ``SE`` on the nearest ``scan_en`` net, so up to six new
+flip-flops keep the chains equal within one.
+
+``flow/spare_cells.tcl`` places the clusters at the start of the resize
+step of placement (``PRE_RESIZE_TCL``), after global placement and after
+the chains are stitched, so that no spare joins a chain. The cells are
+fixed and dont_touch, and their supplies are connected before they are
+held. Detailed placement moves the logic off them. The repairs skip
+dont_touch cells and nets, the tree builder finds no clock pin on them,
+the routed clock balance swaps clock cells alone, the leakage stage passes
+over dont_touch cells, and fill goes round them.
+``scripts/check_spares.py`` reads the final database in ``make signoff``.
+It checks the inventory of each cluster, that every input is tied and no
+output loaded, that each cluster is where the plan puts it, and the
+largest distance from any flip-flop to the nearest spare of each kind.
+
+A change is mapped as follows. The changed registers' logic is written as
+a patch module that reads the existing registers, as ``eco/clip_logic.sv``
+did for release 1.2, and ``make spare-map SPARE_CHANGE=... SPARE_TOP=...``
+maps it onto the spare kinds. A script on release 1.5's routed database
+gives each mapped cell the nearest free spare of its kind to the mean of
+its pins, disconnects that spare from its tie net and connects it, and
+routes the changed nets with ``flow/eco_route.tcl`` (an incremental global
+route and a detailed route of those nets alone, with every other wire
+kept). The final stage then writes the GDS again from the same cells and
+fill. The routed repair stage must not run its repairs, because a new
+buffer is a base-layer change. Sign-off judges the result with
+``[frozen]`` keeping ``base_layers``, ``pins``, ``pin_order`` and
+``outline``, and ``except`` for the spares that were connected.
+
+A metal-only change cannot add a cell beyond the spares, resize a cell or
+change a threshold flavour, repair hold with new delay cells, or add more
+than the two flip-flops of each nearby cluster. A change that needs any
+of these is a base-layer change.
+
 Power grid
 ----------
 

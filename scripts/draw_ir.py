@@ -1,9 +1,9 @@
 """Drop map of one rail from the sign-off voltage table"""
 
 import csv
-import struct
 import sys
-import zlib
+
+from layout_png import write_png
 
 BIN_UM = 1.0
 SCALE = 4
@@ -16,19 +16,6 @@ def colour(fraction):
     low = min(int(position), len(stops) - 2)
     part = position - low
     return tuple(int(a + (b - a) * part) for a, b in zip(stops[low], stops[low + 1]))
-
-
-def write_png(path, width, height, rows):
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-    raw = b"".join(b"\x00" + bytes(row) for row in rows)
-    with open(path, "wb") as handle:
-        handle.write(b"\x89PNG\r\n\x1a\n")
-        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        handle.write(chunk(b"IEND", b""))
 
 
 if len(sys.argv) != 4:
