@@ -66,7 +66,7 @@ proc trunk_buffer {name x y input {master ""}} {
 # Run the trunk from the pin to the centre through root buffers spaced
 # evenly along the wire. The tree builder's wire repair splits any clock net
 # longer than the resizer's longest wire for a buffer (find_max_wire_length
-# over the cells in use, 161.6 um here): in release 1.4 it put wire6003, a
+# over the cells in use, 151 um in this stage): in release 1.4 it put wire6003, a
 # BUFx12f, half way along the 161 um net that carried the centre buffer,
 # both gate feeds and the memory branch. Each stretch is held 10% under that
 # length, for the spread of its loads and their legalization. A root buffer
@@ -96,8 +96,8 @@ for {set index 0} {$index < $root_buffers} {incr index} {
     $root_net $root_master]
   lappend root_nets $root_net
 }
-utl::info FLW 952 [format "Clock root: %.1f um from the pin to the centre, %d BUFx12f root buffers, stretches up to %.1f um." \
-  [expr {$root_length / double($microns)}] $root_buffers [expr {$stretch_limit / $microns}]]
+utl::info FLW 958 [format "Clock root: %d BUFx12f on the %.1f um from the pin to the centre, stretches of up to %.1f um." \
+  $root_buffers [expr {$root_length / double($microns)}] [expr {$stretch_limit / $microns}]]
 set length [expr {$span_east - $span_west}]
 set level_nets [list [trunk_buffer clock_trunk_centre $centre $trunk_y $root_net]]
 set level_xs [list $centre]

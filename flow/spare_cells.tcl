@@ -48,7 +48,7 @@ set tied_inputs 0
 foreach kind $kinds {
   set master [$db findMaster [dict get $kind master]]
   if {$master eq "NULL"} {
-    utl::error FLW 960 "Spare master [dict get $kind master] is not in the libraries."
+    utl::error FLW 964 "Spare master [dict get $kind master] is not in the libraries."
   }
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
@@ -153,7 +153,7 @@ foreach cluster $clusters {
     }
   }
   if {[llength $queue]} {
-    utl::error FLW 961 "Spare cluster $name has no room for [llength $queue] cells within its rows."
+    utl::error FLW 965 "Spare cluster $name has no room for [llength $queue] cells within its rows."
   }
 
   # Tie every input of the cluster's cells low
@@ -193,7 +193,7 @@ foreach net [$block getNets] {
   }
 }
 if {$held != $placed} {
-  utl::error FLW 963 "$held cells carry the spare prefix, against $placed placed."
+  utl::error FLW 967 "$held cells carry the spare prefix, against $placed placed."
 }
-utl::info FLW 962 [format "Placed %d spare cells in %d clusters of %d (%d tie cells of up to %d inputs each), fixed and dont_touch." \
+utl::info FLW 966 [format "Placed %d spare cells in %d clusters of %d (%d tie cells of up to %d inputs each), fixed and dont_touch." \
   $placed $cluster_count [llength $content] $ties $tie_fanout]
