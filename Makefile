@@ -235,9 +235,9 @@ SPARES := $(CURDIR)/build/spares
 spare-map:
 	mkdir -p $(SPARES)
 	$(PYTHON) scripts/spare_liberty.py --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(SPARES)/spare_kinds.lib
-	cd $(SPARES) && TMPDIR=/tmp yosys -q -l map.log -p "read_slang $(CURDIR)/$(SPARE_CHANGE) --top $(SPARE_TOP); \
-		synth -top $(SPARE_TOP) -flatten; abc -liberty spare_kinds.lib -D 941; opt_clean -purge; tee -o map_stat.txt stat"
-	grep -E '_ASAP7|cells$$' $(SPARES)/map_stat.txt
+	cd $(SPARES) && TMPDIR=/tmp yosys -q -l map.log -p "read_slang $(abspath $(SPARE_CHANGE)) --top $(SPARE_TOP); \
+		synth -top $(SPARE_TOP) -flatten; abc -liberty spare_kinds.lib -D 941; opt_clean -purge; write_verilog -noattr mapped.v"
+	$(PYTHON) scripts/spare_fit.py $(SPARES)/mapped.v
 
 # Power of the last sign-off run, split by group, unit and macro
 power-report:

@@ -641,37 +641,41 @@ threshold flavour is an implant and cannot change in metal. The mix is
 that of the mapped change, together with a buffer for longer wires and
 two scan flip-flops a cluster.
 
+A spare must lie close to the logic that it joins. Placement splits every
+wire over 60 um, and a change adds no buffer of its own, so a wire from a
+tapped net to a spare must stay under that length. Two distances follow.
+Every flip-flop lies within 30 um, centre to centre along the routing
+directions, of a spare of each kind, so that a small change keeps the
+wire to its spare and on to the load under 60 um. A change of the clip
+flag's size must find its whole mapped mix within 60 um of any flip-flop
+that it reads, which is the capacity of one zone wherever the change
+lands.
+
 .. table:: Spare kinds
 
-   =================  ===========  ==================  ==============  ==========
-   Kind (LVT)         Per cluster  Clip flag, mapped   Seven clusters  Block
-   =================  ===========  ==================  ==============  ==========
-   ``INVx2``          6            38                  42              240
-   ``AND2x2``         4            22                  28              160
-   ``AO21x1``         3            18                  21              120
-   ``OR2x2``          2            10                  14              80
-   ``AO22x1``         2            9                   14              80
-   ``NAND2x1``        2            8                   14              80
-   ``OA21x2``         2            8                   14              80
-   ``OA22x2``         1            6                   7               40
-   ``OAI22x1``        1            6                   7               40
-   ``AOI21x1``        1            3                   7               40
-   ``AOI22x1``        1            1                   7               40
-   ``OAI21x1``        1            1                   7               40
-   ``NOR2x1``         1            2                   7               40
-   ``XOR2x1``         1            2                   7               40
-   ``XNOR2x1``        1            3                   7               40
-   ``BUFx4``          1            0                   7               40
-   ``SDFHx1``         2            1 (flip-flop)       14              80
-   ``TIELOx1``        3            ties                21              120
-   Total              35           138                 245             1,400
-   =================  ===========  ==================  ==============  ==========
-
-A spare must lie close to the logic that it joins. Placement splits every
-wire over 60 um, and a change adds no buffer of its own, so the wire from
-the tapped net to a spare and on to its load must stay under that length.
-Every flip-flop therefore lies within 30 um, centre to centre along the
-routing directions, of a spare of each kind.
+   =================  ===========  ==================  ============  ==========
+   Kind (LVT)         Per cluster  Clip flag, mapped   Four clusters Block
+   =================  ===========  ==================  ============  ==========
+   ``INVx2``          10           38                  40            400
+   ``AND2x2``         6            22                  24            240
+   ``AO21x1``         5            18                  20            200
+   ``OR2x2``          3            10                  12            120
+   ``AO22x1``         3            9                   12            120
+   ``NAND2x1``        2            8                   8             80
+   ``OA21x2``         2            8                   8             80
+   ``OA22x2``         2            6                   8             80
+   ``OAI22x1``        2            6                   8             80
+   ``AOI21x1``        1            3                   4             40
+   ``AOI22x1``        1            1                   4             40
+   ``OAI21x1``        1            1                   4             40
+   ``NOR2x1``         1            2                   4             40
+   ``XOR2x1``         1            2                   4             40
+   ``XNOR2x1``        1            3                   4             40
+   ``BUFx4``          1            0                   4             40
+   ``SDFHx1``         2            1 (flip-flop)       8             80
+   ``TIELOx1``        5            ties                20            200
+   Total              49           138                 196           1,960
+   =================  ===========  ==================  ============  ==========
 
 The block holds 40 identical clusters (``flow/spare_clusters.csv``,
 written by ``scripts/spare_plan.py``). Their centres lie in three rows at
@@ -682,6 +686,11 @@ macro keep-out moves to the nearest point 3 um clear of it, which puts
 clusters in both channels between the capture macros, and a centre within
 12 um of another is dropped. Every free point of the core then lies
 within 28.3 um of a centre, which leaves 1.7 um for a cluster's own width.
+The four nearest centres of every flip-flop lie within 58.4 um of it on
+the placement of run T22, so each cluster holds a quarter of the mapped
+change of each kind, rounded up, and four clusters hold 196 cells against
+the 138 that the change needs. The margin is nil for ``NAND2x1`` and
+``OA21x2``, so a change mapped with more of those takes the next cluster.
 
 .. table:: Clusters by placement region
 
@@ -697,34 +706,29 @@ within 28.3 um of a centre, which leaves 1.7 um for a cluster's own width.
    Capture         267 to 342  8
    ==============  ==========  ========
 
-A change of the size of the clip flag must fit in any zone where one can
-land. On the placement of run R21 the clusters within 30 um of a zone's
-flip-flops number 16 for the register port and status logic, 31 for the
-stream, coefficient and capture control, 7 for the reduction and
-subtractor, 27 for the lanes and 19 for the crossbar and history. The
-reduction and subtractor is the smallest, so each cluster holds a seventh
-of the mapped change of each kind, rounded up, and seven clusters hold
-245 cells against the 138 that the change needs.
-
 Each cluster fills a window 3.78 um wide around its centre, row by row
 outward from the centre row, on free sites between the tap cells. Its
-35 cells take about 14.3 um of row, or four rows. The three tie cells
+49 cells take about 18.7 um of row, or five rows. The five tie cells
 stand first, and each ties up to 26 inputs low, well inside the SDC's
 fanout limit of 64 and within the cluster's few micrometres. Every input
 of every spare is tied, flip-flops' ``CLK``, ``D``, ``SE`` and ``SI``
 included, and no output is connected.
 
 The spare flip-flops draw no clock power and are not sinks of either
-clock tree, so the skew and insertion goals and the chains do not count
-them. A change connects a spare flip-flop's ``CLK`` to the nearest leaf
-net of its clock, ``core_clk`` or ``reg_clk``, which adds one clock pin to
-that leaf. Any cluster can therefore serve either domain, and 12 clusters
-lie within 30 um of one of the 81 ``reg_clk`` flip-flops in run R21. ASAP7's scan
-flip-flop has no reset, and the design's resets are synchronous, so a
-reset takes a spare ``AND2x2`` on the D input. A new flip-flop enters a
-chain of 604 flip-flops (six of the eight chains) on its ``SI`` and
-``QN`` pins, with ``SE`` on the nearest ``scan_en`` net, so up to six new
-flip-flops keep the chains equal within one.
+clock tree, so the skew and insertion goals do not count them, and the
+chain checks take a scan flip-flop whose clock is on a tie cell as an
+unused spare that must stay out of the chains. A change connects a spare
+flip-flop's ``CLK`` to the nearest leaf net of its clock that no clock
+gate drives, unless the new register shares a gate's enable, and 12
+clusters lie within 30 um of one of the 81 ``reg_clk`` flip-flops.
+ASAP7's scan flip-flop has no reset, and the design's resets are
+synchronous, so a reset takes a spare ``AND2x2`` on the D input. A new
+``core_clk`` flip-flop enters a chain of 604 flip-flops (six of the eight
+chains) on its ``SI`` and ``QN`` pins, with ``SE`` on the nearest
+``scan_en`` net, so up to six new flip-flops keep the chains equal within
+one. The ``reg_clk`` flip-flops lead chain 0, which holds 605, so a new
+``reg_clk`` flip-flop also moves chain 0's last ``core_clk`` flip-flop to
+the end of a chain of 604, in metal.
 
 ``flow/spare_cells.tcl`` places the clusters at the start of the resize
 step of placement (``PRE_RESIZE_TCL``), after global placement and after
@@ -736,22 +740,31 @@ the routed clock balance swaps clock cells alone, the leakage stage passes
 over dont_touch cells, and fill goes round them.
 ``scripts/check_spares.py`` reads the final database in ``make signoff``.
 It checks the inventory of each cluster, that every input is tied and no
-output loaded, that each cluster is where the plan puts it, and the
-largest distance from any flip-flop to the nearest spare of each kind.
+output loaded, that each cluster is where the plan puts it, the largest
+distance from any flip-flop to the nearest spare of each kind, and the
+stock of each kind within 60 um of every flip-flop against the mapped
+change.
 
 A change is mapped as follows. The changed registers' logic is written as
 a patch module that reads the existing registers, as ``eco/clip_logic.sv``
 did for release 1.2, and ``make spare-map SPARE_CHANGE=... SPARE_TOP=...``
 maps it onto the spare kinds. A script on release 1.5's routed database
 gives each mapped cell the nearest free spare of its kind to the mean of
-its pins, disconnects that spare from its tie net and connects it, and
-routes the changed nets with ``flow/eco_route.tcl`` (an incremental global
-route and a detailed route of those nets alone, with every other wire
-kept). The final stage then writes the GDS again from the same cells and
-fill. The routed repair stage must not run its repairs, because a new
-buffer is a base-layer change. Sign-off judges the result with
-``[frozen]`` keeping ``base_layers``, ``pins``, ``pin_order`` and
-``outline``, and ``except`` for the spares that were connected.
+its pins, clears dont_touch on that spare and on its tie nets,
+disconnects it from its ties and connects it. It then routes the changed
+nets with ``flow/eco_route.tcl`` (an incremental global route and a
+detailed route of those nets alone, with every other wire kept), and the
+used spares and the tie nets that they left must be passed to that route
+explicitly, because it finds changed cells by master and place alone. The
+final stage then writes the GDS again from the same cells and fill.
+Neither the routed clock balance nor the leakage stage may run, because a
+threshold swap changes an implant, and neither may the routed repair's
+repairs, because a new buffer is a base-layer change. Skew and timing are
+measured and judged by sign-off. ``scripts/check_spares.py --used FILE``
+then holds every spare that the change did not use to the rules above,
+and sign-off judges the result with ``[frozen]`` keeping ``base_layers``,
+``pins``, ``pin_order`` and ``outline``, and ``except`` for the spares
+that were connected.
 
 A metal-only change cannot add a cell beyond the spares, resize a cell or
 change a threshold flavour, repair hold with new delay cells, or add more
@@ -776,12 +789,18 @@ Clock tree
 along the middle row of the core, a binary tree of ``BUFx12`` buffers with
 equal arms: one buffer at the centre of the flip-flops' span, two at a
 quarter of the span on either side, and four taps at the centres of four
-zones of equal length. The tree builder's wire repair buffers the 166 um
-net from the pin to the centre buffer half way along it with a
-``BUFx12f`` (``wire5604`` in runs R10 and R14), which is the trunk's root
-buffer as built. A trunk script that placed these buffers itself moved
-the routing so that a ``reg_clk`` leaf broke the clock pin slew limit
-(runs R11 to R13), so the repair keeps placing them. The flip-flops run from x = 12 to 319 um, because
+zones of equal length. The trunk script also places the root: a
+``BUFx12f`` (``clock_trunk_root_0``) half way along the 161 um from the
+pin to the centre buffer. The number of root buffers follows from that
+length and the resizer's longest wire for a buffer, 151 um with the cells
+and corners of the clock tree stage, with each stretch held 10% under it
+for the spread of its loads. Up to release 1.4 the pin drove the centre
+buffer, both gate feeds and the memory branch directly, and the tree
+builder's wire repair split that net half way with a ``BUFx12f`` of its
+own (``wire5604`` in runs R10 and R14, ``wire6003`` in run R21). Runs R11
+to R13 placed a designed root once before and lost a ``reg_clk`` leaf to
+the clock pin slew limit when the routing moved. The leaf driver moves of
+the clock tree stage (below) now keep such leaves short. The flip-flops run from x = 12 to 319 um, because
 capture control also sits in the channels between the pillars, so the
 centre buffer stands at about 166 um and not at the centre of the
 placement table. Each tap drives the flip-flops of its zone through

@@ -392,8 +392,19 @@ def main():
     return finish()
 
 
+def tied_clock(inst):
+    # An unused spare flip-flop has its clock on a tie cell
+    net = inst.findITerm("CLK").getNet()
+    if net is None:
+        return False
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    return len(drivers) == 1 and drivers[0].getInst().getMaster().getName().startswith("TIE")
+
+
 def check_chains(block):
-    scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+    all_scan = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+    spares = [inst for inst in all_scan if tied_clock(inst)]
+    scan_flops = [inst for inst in all_scan if not tied_clock(inst)]
     other_flops = [inst for inst in block.getInsts() if re.match(r"^(DFF|ASYNC)", inst.getMaster().getName())]
     reset_flops = [inst for inst in other_flops if inst.getMaster().getName().startswith("DFFASRHQN")]
     plain = [inst.getName() for inst in other_flops if inst not in reset_flops]
@@ -458,7 +469,9 @@ def check_chains(block):
     if len(lengths) == CHAINS:
         check(max(lengths) - min(lengths) <= 1, f"{CHAINS} chains of {min(lengths)} to {max(lengths)} flip-flops")
     missing = [inst.getName() for inst in scan_flops if inst.getName() not in chained]
-    check(not missing, f"all {len(scan_flops)} scan flip-flops are in a chain ({len(missing)} are not{', such as ' + missing[0] if missing else ''})")
+    check(not missing, f"all {len(scan_flops)} clocked scan flip-flops are in a chain ({len(missing)} are not{', such as ' + missing[0] if missing else ''})")
+    stitched = [inst.getName() for inst in spares if inst.getName() in chained]
+    check(not stitched, f"{len(spares)} spare flip-flops with a tied clock stay out of the chains ({len(stitched)} are in one{', such as ' + stitched[0] if stitched else ''})")
     for inst in reset_flops:
         check(inst.getName() not in chained, f"reset synchronizer {inst.getName()} is out of the chains")
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Spare cells of the final database."""
 
+import argparse
 import csv
 import math
 import os
@@ -24,8 +25,6 @@ except ImportError:
     sys.exit(code)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-KINDS = os.path.join(ROOT, "flow", "spare_kinds.csv")
-CLUSTERS = os.path.join(ROOT, "flow", "spare_clusters.csv")
 
 TIE_MASTER = "TIELOx1_ASAP7_75t_L"
 TIE_KIND = "tielo"
@@ -34,8 +33,14 @@ CLUSTER_WIDTH = 3.78
 ROW_SPAN = 8
 # Half the placement's 60 um wire split, so a change's wire to and from a spare stays within one split length
 REACH = 30.0
+# The placement's wire split length, so the wire from a tapped register to any spare of the change needs no buffer
+CAPACITY_UM = 60.0
+CLOCKS = ("core_clk", "reg_clk")
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC|ICG)")
+FLIP_FLOP = re.compile(r"^(SDF|DFF|DLL)")
+CLOCK_GATE = re.compile(r"^ICG")
+CLOCK_REPEATER = re.compile(r"^(BUF|INV|HB|CKINV)")
 FLAVOR = re.compile(r"_asap7_75t_[a-z]+$")
 SHOWN = 8
 
@@ -59,14 +64,16 @@ def report(item, problems):
         print(f"spares: {item} ok")
 
 
-def read_table(path, columns):
+def read_table(path, columns, optional=()):
     if not os.path.isfile(path):
         fail(f"{path} does not exist")
     with open(path) as stream:
         lines = [line for line in stream if line.strip() and not line.startswith("#")]
     reader = csv.DictReader(lines)
-    if reader.fieldnames != columns:
-        fail(f"{path} has columns {reader.fieldnames}, not {columns}")
+    fields = reader.fieldnames or []
+    if fields[:len(columns)] != columns or not set(fields[len(columns):]) <= set(optional) \
+            or len(set(fields)) != len(fields):
+        fail(f"{path} has columns {fields}, not {columns}" + (f" and any of {list(optional)}" if optional else ""))
     rows = list(reader)
     if not rows:
         fail(f"{path} lists nothing")
@@ -76,28 +83,54 @@ def read_table(path, columns):
     return rows
 
 
-def read_plan():
+def read_plan(kinds_path, clusters_path):
     kinds = []
-    for row in read_table(KINDS, ["master", "per_cluster"]):
+    needs = {}
+    rows = read_table(kinds_path, ["master", "per_cluster"], optional=["change"])
+    for row in rows:
         try:
             count = int(row["per_cluster"])
         except ValueError:
-            fail(f"{KINDS}: per_cluster of {row['master']} is '{row['per_cluster']}', not a whole number")
+            fail(f"{kinds_path}: per_cluster of {row['master']} is '{row['per_cluster']}', not a whole number")
         if count < 1:
-            fail(f"{KINDS}: {row['master']} has {count} cells per cluster")
+            fail(f"{kinds_path}: {row['master']} has {count} cells per cluster")
         kinds.append((row["master"], count))
+        if "change" in row:
+            try:
+                needs[row["master"]] = int(row["change"])
+            except ValueError:
+                fail(f"{kinds_path}: change of {row['master']} is '{row['change']}', not a whole number")
+            if needs[row["master"]] < 0:
+                fail(f"{kinds_path}: change of {row['master']} is negative")
     if len({master for master, _ in kinds}) != len(kinds):
-        fail(f"{KINDS} lists a master twice")
+        fail(f"{kinds_path} lists a master twice")
 
     clusters = []
-    for row in read_table(CLUSTERS, ["cluster", "x_um", "y_um"]):
+    for row in read_table(clusters_path, ["cluster", "x_um", "y_um"]):
         try:
             clusters.append((row["cluster"], float(row["x_um"]), float(row["y_um"])))
         except ValueError:
-            fail(f"{CLUSTERS}: centre of {row['cluster']} is not a number")
+            fail(f"{clusters_path}: centre of {row['cluster']} is not a number")
     if len({name for name, _, _ in clusters}) != len(clusters):
-        fail(f"{CLUSTERS} lists a cluster twice")
-    return kinds, clusters
+        fail(f"{clusters_path} lists a cluster twice")
+    return kinds, (needs if "change" in rows[0] else None), clusters
+
+
+def read_used(path):
+    if not os.path.isfile(path):
+        fail(f"used list {path} does not exist")
+    names = []
+    with open(path) as stream:
+        for number, line in enumerate(stream, start=1):
+            fields = line.split("#", 1)[0].split()
+            if not fields:
+                continue
+            if len(fields) > 1:
+                fail(f"{path} line {number} holds more than one name: {line.strip()}")
+            if fields[0] in names:
+                fail(f"{path} line {number} names {fields[0]} again")
+            names.append(fields[0])
+    return names
 
 
 def signal_inputs(master):
@@ -115,13 +148,49 @@ def centre(inst):
     return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
 
 
-def main():
-    if len(sys.argv) != 2:
-        fail("usage: check_spares.py DATABASE.odb")
-    path = sys.argv[1]
+def clock_source(net, sources, depth=0):
+    # Trace back through buffers and inverters to a port or a clock gate
+    name = net.getName()
+    if name in sources:
+        return sources[name]
+    ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+    drivers = [iterm for iterm in net.getITerms() if is_signal_output(iterm)]
+    if len(ports) == 1 and not drivers:
+        result = ("port", ports[0])
+    elif len(drivers) != 1 or ports:
+        result = ("unknown", f"{name} has {len(drivers)} drivers and {len(ports)} input ports")
+    else:
+        inst = drivers[0].getInst()
+        master = inst.getMaster().getName()
+        inputs = [iterm for iterm in inst.getITerms() if iterm.getMTerm().getSigType() in ("SIGNAL", "CLOCK")
+                  and iterm.getMTerm().getIoType() == "INPUT"]
+        if CLOCK_GATE.match(master):
+            result = ("gated", inst.getName())
+        elif not CLOCK_REPEATER.match(master) or len(inputs) != 1 or inputs[0].getNet() is None or depth > 64:
+            result = ("unknown", f"{name} is driven by {inst.getName()} ({master})")
+        else:
+            result = clock_source(inputs[0].getNet(), sources, depth + 1)
+    sources[name] = result
+    return result
 
-    # Read the plan
-    kinds, clusters = read_plan()
+
+class Arguments(argparse.ArgumentParser):
+    def error(self, message):
+        fail(f"{message}; usage: check_spares.py DATABASE.odb [--used FILE] [--kinds CSV] [--clusters CSV]")
+
+
+def main():
+    parser = Arguments(add_help=False)
+    parser.add_argument("database")
+    parser.add_argument("--used")
+    parser.add_argument("--kinds", default=os.path.join(ROOT, "flow", "spare_kinds.csv"))
+    parser.add_argument("--clusters", default=os.path.join(ROOT, "flow", "spare_clusters.csv"))
+    options = parser.parse_args()
+    path = options.database
+
+    # Read the plan and the used list
+    kinds, needs, clusters = read_plan(options.kinds, options.clusters)
+    used_names = read_used(options.used) if options.used else []
     print(f"spares: plan of {len(clusters)} clusters and {len(kinds)} kinds")
 
     # Read the database
@@ -153,7 +222,7 @@ def main():
         tied_inputs += count * len(inputs)
         content.append((FLAVOR.sub("", master_name.lower()), master_name, count))
     if len({kind for kind, _, _ in content} | {TIE_KIND}) != len(content) + 1:
-        fail(f"{KINDS} gives two kinds the same name")
+        fail(f"{options.kinds} gives two kinds the same name")
     if db.findMaster(TIE_MASTER) is None:
         fail(f"tie master {TIE_MASTER} is not in the database's libraries")
     ties = math.ceil(tied_inputs / TIE_FANOUT)
@@ -205,6 +274,31 @@ def main():
         print(f"  {kind:<10} {master_name:<22} {count:>11} {count * len(clusters):>8} {have:>6} {moved_master.get(kind, 0):>8}")
     report("inventory", problems)
 
+    # Spares that a change has connected
+    used = set()
+    if options.used:
+        problems = []
+        for name in used_names:
+            if name not in planned:
+                problems.append(f"{name} is not a spare of the plan")
+            elif planned[name][1] == TIE_KIND:
+                problems.append(f"{name} is a tie cell, not a spare gate or flip-flop")
+            elif name not in spares:
+                problems.append(f"{name} is not in {path}")
+            else:
+                used.add(name)
+        still_open = 0
+        for name in used:
+            cluster, _, inst = spares[name]
+            nets = [(iterm.getNet(), is_signal_output(iterm)) for iterm in inst.getITerms()
+                    if iterm.getMTerm().getSigType() in ("SIGNAL", "CLOCK")]
+            if all((net is None or len(net.getITerms()) == 1) if output
+                   else (net is not None and net.getName().startswith(f"{cluster}_tie_")) for net, output in nets):
+                still_open += 1
+        print(f"spares: {options.used} exempts {len(used)} spares from the tied and unloaded items"
+              + (f" ({still_open} of them still tied and unloaded)" if still_open else ""))
+        report("used list", problems)
+
     # Tie nets
     problems = []
     tie_nets = {}
@@ -216,6 +310,8 @@ def main():
             continue
         allowed = {f"{cluster}_tie_{index}" for index in range(ties)}
         for iterm in inst.getITerms():
+            if name in used:
+                break
             mterm = iterm.getMTerm()
             if mterm.getSigType() not in ("SIGNAL", "CLOCK") or mterm.getIoType() != "INPUT":
                 continue
@@ -248,8 +344,17 @@ def main():
             owner = spares.get(load)
             if owner is None:
                 problems.append(f"{net_name} has load {load}/{iterm.getMTerm().getName()}, which is not a spare")
-            elif owner[0] != cluster:
+            elif owner[0] != cluster and load not in used:
                 problems.append(f"{net_name} has load {load}/{iterm.getMTerm().getName()} of cluster {owner[0]}")
+    # Tie loads per cluster, fewer only where a change took spares
+    for cluster, _, _ in clusters:
+        loads = sum(len([iterm for iterm in net.getITerms() if not is_signal_output(iterm)])
+                    for net_name, (owner, net) in tie_nets.items() if owner == cluster)
+        takers = sorted(name for name in used if spares[name][0] == cluster)
+        if loads > tied_inputs or (loads < tied_inputs and not takers):
+            problems.append(f"tie nets of {cluster} have {loads} loads, planned {tied_inputs}")
+        elif takers:
+            print(f"    tie nets of {cluster} have {loads} of {tied_inputs} loads, used: {', '.join(takers)}")
     print(f"spares: {len(tie_nets)} tie nets read")
     report("tied", problems)
 
@@ -257,7 +362,7 @@ def main():
     problems = []
     outputs = 0
     for name, (cluster, kind, inst) in spares.items():
-        if kind == TIE_KIND:
+        if kind == TIE_KIND or name in used:
             continue
         for iterm in inst.getITerms():
             if not is_signal_output(iterm):
@@ -370,6 +475,110 @@ def main():
             worst_reach = (distance, kind)
     report("reach", problems)
 
+    # Capacity for a change within the split length of every flip-flop
+    problems = []
+    flip_flops = [(name, master_name, place) for name, master_name, place in sequentials if FLIP_FLOP.match(master_name)]
+    gate_kinds = [(kind, master_name) for kind, master_name, _ in content if kind != TIE_KIND]
+    if needs is None:
+        problems.append(f"{options.kinds} has no change column, so the capacity cannot be checked")
+    elif not flip_flops:
+        problems.append(f"{path} holds no flip-flop outside the spares")
+    else:
+        stock = {}
+        for name, (cluster, kind, inst) in spares.items():
+            if name not in used and inst.getMaster().getName() == planned[name][2]:
+                stock[(cluster, kind)] = stock.get((cluster, kind), 0) + 1
+        centres = [(cluster, x_um * dbu, y_um * dbu) for cluster, x_um, y_um in clusters]
+        need = {kind: needs[master_name] for kind, master_name in gate_kinds}
+        print(f"spares: capacity within {CAPACITY_UM} um of {len(flip_flops)} flip-flops for a change of "
+              f"{sum(need.values())} cells, {len(used)} used spares not counted")
+        least = {kind: None for kind, _ in gate_kinds}
+        short = {kind: 0 for kind, _ in gate_kinds}
+        fourth = (-1.0, None, None)
+        for name, master_name, (x, y) in flip_flops:
+            distances = sorted((abs(x - cx) + abs(y - cy), cluster) for cluster, cx, cy in centres)
+            if len(distances) >= 4 and distances[3][0] > fourth[0]:
+                fourth = (distances[3][0], name, distances[3][1])
+            near = [cluster for distance, cluster in distances if distance <= CAPACITY_UM * dbu]
+            lacking = []
+            worst = 0
+            for kind, _ in gate_kinds:
+                have = sum(stock.get((cluster, kind), 0) for cluster in near)
+                margin = have - need[kind]
+                if least[kind] is None or margin < least[kind][0]:
+                    least[kind] = (margin, have, name, len(near))
+                if margin < 0:
+                    short[kind] += 1
+                    worst = min(worst, margin)
+                    lacking.append(f"{kind} stock {have}, need {need[kind]}")
+            if lacking:
+                problems.append((worst, name, f"{name} ({len(near)} clusters within {CAPACITY_UM} um): {'; '.join(lacking)}"))
+        print(f"  {'kind':<10} {'need':>5} {'least stock':>11} {'margin':>7} {'short':>6}  flip-flop of the least stock (clusters within reach)")
+        for kind, _ in gate_kinds:
+            margin, have, name, count = least[kind]
+            print(f"  {kind:<10} {need[kind]:>5} {have:>11} {margin:>7} {short[kind]:>6}  {name} ({count})")
+        if fourth[1] is not None:
+            print(f"spares: farthest fourth nearest cluster centre {fourth[0] / dbu:.2f} um ({fourth[2]} from {fourth[1]})")
+        problems = [line for _, _, line in sorted(problems)]
+        if problems:
+            print(f"spares: {len(problems)} of {len(flip_flops)} flip-flops lack a kind of the change within {CAPACITY_UM} um")
+    report("capacity", problems)
+
+    # Ungated clock leaves near the spare flip-flops
+    problems = []
+    sources = {}
+    ungated = {clock: [] for clock in CLOCKS}
+    endings = {}
+    for clock in CLOCKS:
+        if block.findBTerm(clock) is None:
+            problems.append(f"{path} has no clock port {clock}")
+    for name, master_name, place in flip_flops:
+        clock_pin = next((iterm for iterm in block.findInst(name).getITerms()
+                          if iterm.getMTerm().getSigType() == "CLOCK" and iterm.getMTerm().getIoType() == "INPUT"), None)
+        if clock_pin is None or clock_pin.getNet() is None:
+            problems.append(f"{name} has no clock net")
+            continue
+        ending, detail = clock_source(clock_pin.getNet(), sources)
+        endings[ending] = endings.get(ending, 0) + 1
+        if ending == "port" and detail in ungated:
+            ungated[detail].append((name, place))
+        elif ending == "unknown":
+            problems.append(f"clock of {name} not traced: {detail}")
+        elif ending == "port":
+            problems.append(f"{name} is clocked from port {detail}")
+    spare_flops = sorted((name, centre(inst), name in used) for name, (cluster, kind, inst) in spares.items()
+                         if FLIP_FLOP.match(inst.getMaster().getName()) and inst.isPlaced())
+    print(f"spares: clocks of {len(flip_flops)} flip-flops traced: "
+          + ", ".join(f"{ending} {count}" for ending, count in sorted(endings.items())) + "; on ungated leaves "
+          + ", ".join(f"{clock} {len(places)}" for clock, places in ungated.items()))
+    if not spare_flops:
+        problems.append("no placed spare flip-flop")
+    for clock, places in ungated.items():
+        if not places:
+            problems.append(f"no flip-flop on an ungated leaf of {clock}")
+    if not problems:
+        print(f"  {'spare flip-flop':<22} " + " ".join(f"{clock + ' (um)':>14}" for clock in CLOCKS) + "  nearest flip-flops")
+        farthest = {clock: (-1.0, None) for clock in CLOCKS}
+        beyond = {clock: [] for clock in CLOCKS}
+        for spare, (x, y), taken in spare_flops:
+            distances = []
+            nearest = []
+            for clock in CLOCKS:
+                distance, name = min((abs(x - fx) + abs(y - fy), name) for name, (fx, fy) in ungated[clock])
+                distance /= dbu
+                distances.append(distance)
+                nearest.append(name)
+                if distance > farthest[clock][0]:
+                    farthest[clock] = (distance, spare)
+                if distance > REACH:
+                    beyond[clock].append(spare)
+            print(f"  {spare + (' (used)' if taken else ''):<22} " + " ".join(f"{distance:>14.2f}" for distance in distances)
+                  + "  " + ", ".join(nearest))
+        for clock in CLOCKS:
+            print(f"spares: farthest ungated {clock} flip-flop {farthest[clock][0]:.2f} um from {farthest[clock][1]}; "
+                  f"{len(beyond[clock])} spare flip-flops beyond {REACH} um" + (f": {', '.join(beyond[clock])}" if beyond[clock] else ""))
+    report("clock leaves", problems)
+
     # Share of the placed standard cells
     cells = 0
     area = 0
@@ -387,8 +596,11 @@ def main():
 
     if failures:
         fail("; ".join(failures))
-    print(f"spares: PASS ({len(spares):,} cells in {len(clusters)} clusters as planned, tied, unloaded and fixed; "
-          f"farthest sequential cell {worst_reach[0]:.2f} um from a {worst_reach[1]} spare, reach {REACH} um)")
+    margin, kind = min((least[kind][0], kind) for kind, _ in gate_kinds)
+    print(f"spares: PASS ({len(spares):,} cells in {len(clusters)} clusters as planned, {len(used)} of them used, "
+          f"the rest tied and unloaded, all fixed; farthest sequential cell {worst_reach[0]:.2f} um from a "
+          f"{worst_reach[1]} spare, reach {REACH} um; least margin of the change within {CAPACITY_UM} um "
+          f"{margin} {kind})")
 
 
 if __name__ == "__main__":

@@ -29,9 +29,6 @@ class Failure(Exception):
     pass
 
 
-SPARE_PREFIX = "spare_"
-
-
 def say(text):
     print(f"scan_shift: {text}", flush=True)
 
@@ -386,10 +383,12 @@ def check_chains(netlist, drivers, chains):
     if max(lengths) - min(lengths) > 1:
         problems.append(f"chain lengths differ by {max(lengths) - min(lengths)} flip-flops ({min(lengths)} to {max(lengths)})")
 
-    # Check that every scan flip-flop but the spares sits in exactly one chain.
-    # A spare's clock, scan input and scan enable stay tied until an ECO uses it.
+    # Check that every clocked scan flip-flop sits in exactly one chain. An
+    # unused spare has its clock on a tie cell and must stay out of them.
+    tie_nets = {net for cell, pins in netlist.instances.values() if base_name(cell).startswith("TIE")
+                for net in pins.values()}
     spares = {name for name, (cell, pins) in netlist.instances.items()
-              if is_scan_flop(cell) and name.startswith(SPARE_PREFIX)}
+              if is_scan_flop(cell) and pins.get("CLK") in tie_nets}
     scan_flops = {name for name, (cell, pins) in netlist.instances.items() if is_scan_flop(cell)} - spares
     placed = {}
     for index, (elements, inversions) in enumerate(chains):
@@ -398,8 +397,8 @@ def check_chains(netlist, drivers, chains):
                 placed.setdefault(name, []).append(index)
     chained_spares = sorted(spares & set(placed))
     if chained_spares:
-        problems.append(f"{len(chained_spares)} spare flip-flops are in a chain, for example {chained_spares[0]}")
-    say(f"{len(spares)} spare flip-flops stay out of the chains")
+        problems.append(f"{len(chained_spares)} spare flip-flops with a tied clock are in a chain, for example {chained_spares[0]}")
+    say(f"{len(spares)} spare flip-flops with a tied clock stay out of the chains")
     missing = sorted(scan_flops - set(placed))
     if missing:
         problems.append(f"{len(missing)} scan flip-flops are in no chain, for example {', '.join(short_name(name) for name in missing[:5])}")

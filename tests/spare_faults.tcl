@@ -3,7 +3,7 @@
 # Read the fault, the cell and the databases from the environment
 foreach name {SPARE_FAULT SPARE_DB SPARE_OUT} {
   if {![info exists ::env($name)]} {
-    utl::error FLW 970 "Set $name (SPARE_FAULT is output, input, load, move, swap, unfix, remove, thin or cluster)."
+    utl::error FLW 970 "Set $name (SPARE_FAULT is output, input, load, use, move, swap, unfix, remove, thin or cluster)."
   }
 }
 set fault $::env(SPARE_FAULT)
@@ -105,6 +105,33 @@ switch $fault {
     $load connect $tie
     hold [list $tie]
     set detail "design pin $load_name moved from [$design_net getName] to [$tie getName]"
+  }
+  use {
+    # Wire the cell as a change would: inputs on a design net, output into the cluster's first inverter
+    set load_cell [$block findInst ${cluster}_invx2_0]
+    if {$load_cell eq "NULL" || $load_cell eq $cell} {
+      utl::error FLW 978 "No spare ${cluster}_invx2_0 to drive from $cell_name."
+    }
+    set output [spare_pin $cell OUTPUT]
+    set load [spare_pin $load_cell INPUT]
+    set ties {}
+    release [list $cell $load_cell $design_net [$load getNet]]
+    lappend ties [$load getNet]
+    foreach iterm [$cell getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
+        release [list [$iterm getNet]]
+        lappend ties [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $design_net
+      }
+    }
+    set net [odb::dbNet_create $block fault_use_$cell_name]
+    $output connect $net
+    $load disconnect
+    $load connect $net
+    hold [concat [list $cell $load_cell $net] [lsort -unique $ties]]
+    set detail "inputs on [$design_net getName], driving [$load_cell getName]/[[$load getMTerm] getName]"
   }
   move {
     # Drop FIRM for the move and set it again, since odb moves no fixed cell
