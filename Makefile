@@ -226,6 +226,11 @@ ci-flow: $(WORK)/gp.stamp
 	signoff run signoff/txlc.toml --early $(RESULTS)/3_3_place_gp.odb --out build/ci/early
 	$(PYTHON) scripts/check_floorplan.py --global-placement $(RESULTS)/3_3_place_gp.odb
 	$(PYTHON) scripts/check_vt_share.py $(RESULTS)/3_3_place_gp.odb
+	CI_SPARES_IN=$(RESULTS)/3_3_place_gp.odb CI_SPARES_OUT=$(RESULTS)/3_3_place_gp_spares.odb \
+		openroad -no_init -no_splash -exit scripts/ci_spares.tcl > $(LOGS)/3_3_ci_spares.log 2>&1 || \
+		{ tail -5 $(LOGS)/3_3_ci_spares.log; exit 1; }
+	$(PYTHON) scripts/check_floorplan.py --global-placement $(RESULTS)/3_3_place_gp_spares.odb
+	$(PYTHON) scripts/check_spares.py $(RESULTS)/3_3_place_gp_spares.odb
 
 # Map a change's logic onto the spare kinds, as a metal-only ECO takes it.
 # Release 1.2's clip flag logic is the default, because it sizes the plan.
