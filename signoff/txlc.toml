@@ -21,3 +21,10 @@ max = 40.0
 top = "txlc_gating_tb"
 files = ["tests/txlc_gating_tb.sv"]
 plusargs = ["+test=gated_history", "+test=gated_ring", "+test=gated_capture"]
+
+# Clock edge bench: gated clocks and chip enables in every cycle, through
+# probes bound to the clock gate and SRAM cell types
+[[extra_bench]]
+top = "txlc_clock_edges_tb"
+files = ["tests/txlc_clock_edges_tb.sv"]
+plusargs = ["+test=stream", "+test=resets", "+test=capture"]
