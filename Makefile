@@ -236,10 +236,12 @@ ci-flow: $(WORK)/gp.stamp
 # Release 1.2's clip flag logic is the default, because it sizes the plan.
 SPARE_CHANGE ?= eco/clip_logic.sv
 SPARE_TOP ?= txlc_clip_logic
+SPARE_WITHOUT ?=
 SPARES := $(CURDIR)/build/spares
 spare-map:
 	mkdir -p $(SPARES)
-	$(PYTHON) scripts/spare_liberty.py --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(SPARES)/spare_kinds.lib
+	$(PYTHON) scripts/spare_liberty.py --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(SPARES)/spare_kinds.lib \
+		$(foreach kind,$(SPARE_WITHOUT),--without $(kind))
 	cd $(SPARES) && TMPDIR=/tmp yosys -q -l map.log -p "read_slang $(abspath $(SPARE_CHANGE)) --top $(SPARE_TOP); \
 		synth -top $(SPARE_TOP) -flatten; abc -liberty spare_kinds.lib -D 941; opt_clean -purge; write_verilog -noattr mapped.v"
 	$(PYTHON) scripts/spare_fit.py $(SPARES)/mapped.v

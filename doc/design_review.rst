@@ -70,6 +70,19 @@ simulation fails once one history gate's ``SE`` is moved to
 ``test_mode``. Timing of scan capture and the routed block were not
 checked.
 
+DR40 to DR51 come from the review of release 1.5's spare cell plan and of
+its clock root, against the specification's sections Spare cells,
+Floorplan, Clock tree, Test and Clock gating and the scripts that build and
+check them. The review worked on copies of release 1.4's databases with the
+spares inserted by ``flow/spare_cells.tcl``, on the databases of
+development run T22 as they appeared, and on edited netlists of both. On
+those copies the repairs, detailed placement, mirroring, fill and the tree
+builder left every spare's master, place, orientation and ties as they
+were, and OpenDB refused every change to a dont_touch cell or net. A first
+sign-off run on release 1.4's final database with the spares passed
+``structure``, ``equiv``, ``rtl``, ``crossings``, ``constrained`` and
+``clocks`` with no setting for them.
+
 .. list-table:: Findings
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -274,3 +287,63 @@ checked.
      - minor
      - None in the design, since only power shows the fault. The specification (section Test) names the 18 gates of the history line, the capture words and the coefficient staging as the ones whose stuck-at-1 enable a pattern observes.
      - gate-level capture run: in every capture with a table or SRAM gate closed (23 of 23 for each table gate, 19 to 36 for the SRAM gates) an edge would have changed nothing, and in none with a history, capture word or staging gate closed
+   * - DR40
+     - ``scripts/check_floorplan.py`` required every scan flip-flop to sit in a chain, so it failed on every database with spares (T22's placed and final databases: 80 are not), and ``make signoff`` with it. CI ran it only ahead of the spares.
+     - serious
+     - The check takes a scan flip-flop whose clock is on a tie cell as an unused spare that must stay out of the chains, and holds every other one to a chain.
+     - ``scripts/check_floorplan.py`` in ``make signoff`` and in CI on the global placement with the spares (``make ci-flow``)
+   * - DR41
+     - ``scripts/scan_shift.py`` exempted spare flip-flops by their name. A spare that an ECO clocks and stitches into a chain as the plan says failed it, and a used spare left out of every chain passed.
+     - serious
+     - The script tells an unused spare by its tied clock, as DR40. Every other scan flip-flop must be in exactly one chain with ``SE`` from ``scan_en``.
+     - ``scripts/scan_shift.py`` on release 1.4's netlist with the spares and one edited: a spare clocked and stitched into chain 2 passes, the same spare clocked and left out fails
+   * - DR42
+     - A new ``reg_clk`` flip-flop must join the head of chain 0, which holds 605, so the chains differ by two.
+     - minor
+     - The section Spare cells says that such a change also moves chain 0's last ``core_clk`` flip-flop to the end of a chain of 604.
+     - specification, section Spare cells
+   * - DR43
+     - The plan counted the clusters within 30 um of any flip-flop of a zone and concluded that seven of them serve a change of the clip flag's size. No flip-flop had more than four clusters within 30 um, and the clip flag's detection alone maps to 113 cells with only three clusters within 30 um of the registers it reads.
+     - serious
+     - The capacity is stated at a point: within 60 um of every flip-flop, the wire split length, the spares hold the clip flag's mapped change of each kind. Each cluster holds a quarter of it, rounded up (49 cells, 1,960 in the block), because the four nearest cluster centres of every flip-flop lie within 58.4 um in run T22.
+     - ``scripts/check_spares.py``, capacity item (fails on the plan of 35 cells a cluster for 1,196 flip-flops of T22)
+   * - DR44
+     - Each single-stock kind had a margin of one cell, and ABC maps without regard to the stock: the clip logic written another way, proved equal, maps to 9 ``NOR2x1`` against 7.
+     - minor
+     - ``make spare-map`` compares the mapped change with the stock of four clusters and fails where a kind runs over. A change that runs over is mapped again with that kind left out (``SPARE_WITHOUT``). The margin stays nil for ``NAND2x1`` and ``OA21x2``.
+     - ``scripts/spare_fit.py`` in ``make spare-map``
+   * - DR45
+     - ``make spare-map`` listed only ASAP7 cells, so an unmapped register and a constant dropped out of the listing while the total still counted them.
+     - minor
+     - ``scripts/spare_fit.py`` fails on any cell that is no spare kind, on an unmapped register and on a constant.
+     - ``make spare-map`` on a small change with a reset register and a constant 1 fails and names both
+   * - DR46
+     - For 21 of the 80 spare flip-flops the nearest flip-flop sits on a leaf behind a clock gate, and in the capture channels the nearest ungated ``core_clk`` flip-flop is up to 38 um away. A register put on a gated leaf is clocked only when that gate opens.
+     - minor
+     - The plan connects a new register to the nearest leaf that no gate drives, unless it shares that gate's enable. ``scripts/check_spares.py`` reports each spare flip-flop's distance to the nearest ungated leaf of either clock.
+     - ``scripts/check_spares.py``, clock leaves item (report only)
+   * - DR47
+     - OpenDB refuses to rewire a dont_touch spare or tie net, and ``flow/eco_route.tcl`` finds changed cells by master and place alone, so it would not reroute a reconnected spare and would keep the old tie wire on its pins.
+     - minor
+     - The section Spare cells says that the ECO clears dont_touch on the used spares and their tie nets, and passes both to the route explicitly. The ECO script itself is written with the change.
+     - the next release's ECO run (``routing``, ``lvs`` and ``frozen`` in sign-off)
+   * - DR48
+     - The routed clock balance and the leakage stage swap threshold flavours, which is an implant change. The balance ended at 24.4 ps against its 25 ps goal in T22, so an ECO that adds a clock pin and runs that stage would swap cells.
+     - minor
+     - A metal-only change runs neither stage. Skew and timing are measured and judged by sign-off.
+     - specification, section Spare cells; ``frozen`` with ``base_layers`` in the next release
+   * - DR49
+     - ``scripts/check_spares.py`` requires every spare to stay tied and unloaded, so it fails on the database of any ECO that uses one.
+     - serious
+     - ``--used FILE`` names the spares that a change connected. They keep their master and place, and every other spare stays under the rules.
+     - ``scripts/check_spares.py`` on a copy of T22's final database with one spare gate wired in: fails without the list and with a list that names a non-spare, passes the tie and load items with it
+   * - DR50
+     - CI stopped at global placement, ahead of the spares, so no CI run checked a database with them.
+     - minor
+     - ``make ci-flow`` inserts the clusters on a copy of the global placement and runs the floorplan and spare checks on it.
+     - ``make ci``
+   * - DR51
+     - The clock root moved from the tree builder's wire repair into ``flow/clock_trunk.tcl`` with no run record, and the section Clock tree still described the repair as the root.
+     - minor
+     - The section Clock tree gives the designed root, and runs/spares.rst compares the path from the pin to the centre buffer in R21 and release 1.5.
+     - sign-off ``clocks`` (clock pin slew at TT) and ``scripts/check_clock.tcl`` on the release run

@@ -38,10 +38,15 @@ def main():
     parser.add_argument("--liberty-dir", required=True, help="the kit's NLDM folder")
     parser.add_argument("--corner", default="SS")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--without", action="append", default=[], help="a kind to leave out, as for a change that ran over its stock")
     arguments = parser.parse_args()
 
     # Logic kinds only: the flip-flops are placed by hand, not mapped
     wanted = {row["master"] for row in csv.DictReader(open(arguments.kinds)) if not row["master"].startswith("SDF")}
+    unknown = sorted(set(arguments.without) - wanted)
+    if unknown:
+        sys.exit(f"spare_liberty: not a spare kind: {', '.join(unknown)}")
+    wanted -= set(arguments.without)
     header = None
     found = {}
     for group in GROUPS:
