@@ -471,10 +471,20 @@ timing figures are estimates.
      - 0 router, 0 judged
      - 6,968
      - 54,953
+   * - T22
+     - 97b0326
+     - development run of release 1.5: 1,400 spare cells in 40 clusters of 35, and the trunk script's root buffer; sign-off passed every check but ``record`` (cell area 2.0% over R21's), ``scripts/check_floorplan.py`` failed on the spare flip-flops outside the chains (DR40), the other own scripts passed, power 33.9 mW (``spares.rst``)
+     - +20.0
+     - 0
+     - +13.6 ps at FF
+     - 0 (12.06%)
+     - 0 router, 0 judged
+     - 7,110
+     - 56,160
 
 Runs marked "working tree" used RTL and scripts between two commits, while
 the RTL and flow were still being written; P3 is the first run of committed
-files. Records: ``final_r21.rst`` (R21, release 1.4), ``grt_check.rst`` (T21's first pass and the global-route check on R17), ``select_net.rst`` (R17's select net), ``shift_timing.rst`` (T21's second pass, shift timing of the gated chains), ``final_r17.rst`` (R17, release 1.3, E17, E18, R20), ``gating_runs.rst`` (D1 to D4, C1 to C3, release 1.3's layout), ``routed_hold.rst`` (E12, E13), ``leakage.rst`` (E14 to E16), ``power.rst`` (power breakdowns), ``mutants_gating.rst``, ``final_r15.rst`` (R15, release 1.2), ``eco_clip.rst`` (E8 to E11, release 1.2's ECO), ``final_r14.rst`` (R14, release 1.1), ``final_r10.rst`` (R10, release 1.0), ``clock_trunk.rst`` (T1 to T12, R5 to R9, T16, T20, R11 to R13), ``routed_repair.rst`` (E2 to E7), ``lane_zones.rst`` (T6, T13 to T15, T17 to T19),
+files. Records: ``spares.rst`` (T22, spare cells and the clock root), ``clock_edges.rst`` (the clock edge bench and its mutant draws), ``final_r21.rst`` (R21, release 1.4), ``grt_check.rst`` (T21's first pass and the global-route check on R17), ``select_net.rst`` (R17's select net), ``shift_timing.rst`` (T21's second pass, shift timing of the gated chains), ``final_r17.rst`` (R17, release 1.3, E17, E18, R20), ``gating_runs.rst`` (D1 to D4, C1 to C3, release 1.3's layout), ``routed_hold.rst`` (E12, E13), ``leakage.rst`` (E14 to E16), ``power.rst`` (power breakdowns), ``mutants_gating.rst``, ``final_r15.rst`` (R15, release 1.2), ``eco_clip.rst`` (E8 to E11, release 1.2's ECO), ``final_r14.rst`` (R14, release 1.1), ``final_r10.rst`` (R10, release 1.0), ``clock_trunk.rst`` (T1 to T12, R5 to R9, T16, T20, R11 to R13), ``routed_repair.rst`` (E2 to E7), ``lane_zones.rst`` (T6, T13 to T15, T17 to T19),
 ``views.rst``, ``mutant_draws.rst``, ``final_r3.rst`` (R3 and R4), ``clock_fixes.rst`` (B1 to B4 and E1),
 ``final_r2.rst`` (R2), ``clock_route.rst`` (R1), ``synthesis.rst`` (S1, S2, recipe and lane count) and
 ``placement.rst`` (P1 to P3). Cell counts and areas leave out the macros, taps and fill.
