@@ -748,7 +748,9 @@ change.
 A change is mapped as follows. The changed registers' logic is written as
 a patch module that reads the existing registers, as ``eco/clip_logic.sv``
 did for release 1.2, and ``make spare-map SPARE_CHANGE=... SPARE_TOP=...``
-maps it onto the spare kinds. A script on release 1.5's routed database
+maps it onto the spare kinds and compares it with the stock of four
+clusters. A change that runs over the stock of a kind is mapped again
+with that kind left out (``SPARE_WITHOUT``). A script on release 1.5's routed database
 gives each mapped cell the nearest free spare of its kind to the mean of
 its pins, clears dont_touch on that spare and on its tie nets,
 disconnects it from its ties and connects it. It then routes the changed
