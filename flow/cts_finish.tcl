@@ -397,9 +397,13 @@ utl::info FLW 945 [format "reg_clk: %d delay buffers at the root, the first %s, 
 # Read the SDC again, since the port budgets follow the new arrivals. Then
 # buffer the scan enable and test mode nets, which placement left alone
 # while they were held constant, and repair setup at SS and hold at FF.
+# The scan enable tree keeps placement's 10% slew margin: built to the
+# limit itself, one of its BUFx2 reached 306 ps at SS on the global route
+# of release run R22's first attempt, and its 32 SE pins up to 328 ps once
+# scaled by the global-route check.
 time_functional_mode
 estimate_parasitics -placement
-repair_design_helper
+repair_design -slew_margin 10 -verbose
 detailed_placement
 estimate_parasitics -placement
 repair_timing_helper
