@@ -794,6 +794,15 @@ module txlc_clock_edges_tb;
       store_max[kind] = int'(at - base);
   endfunction
 
+  // Report the first two failures of each clock and kind, and count the rest
+  int edge_failures[3 * SOURCES];
+
+  task automatic edge_fail(input int resource, input int kind, input string text);
+    edge_failures[3 * resource + kind] = edge_failures[3 * resource + kind] + 1;
+    if (edge_failures[3 * resource + kind] <= 2)
+      fail(text);
+  endtask
+
   // Pick one of two words; a ternary would pad the shorter one
   function automatic string pick(input logic condition, input string yes, input string no);
     if (condition)
@@ -925,6 +934,8 @@ module txlc_clock_edges_tb;
     windows.delete();
     for (int r = 0; r < SOURCES; r++)
       window_index[r].delete();
+    for (int k = 0; k < 3 * SOURCES; k++)
+      edge_failures[k] = 0;
 
     // Core resets: the gates of the memories, the history and the capture
     // words stay closed, and those of the table and staging open
@@ -1102,19 +1113,19 @@ module txlc_clock_edges_tb;
           continue;
         i = int'(e - lo);
         if (forbid[i] && !reset_gated(r)) begin
-          fail($sformatf("%s %s in cycle %0d, during the core reset", resource_name[r],
-                         pick(is_memory(r), "clocked", "passes an edge"), e));
+          edge_fail(r, 0, $sformatf("%s %s in cycle %0d, during the core reset", resource_name[r],
+                                    pick(is_memory(r), "clocked", "passes an edge"), e));
           continue;
         end
         if (r == RING_MEMORY) begin
           if (!entry.chip_enable)
-            fail($sformatf("ring memory clocked in cycle %0d with its chip enable low, though its gate opens on its chip enable", e));
+            edge_fail(r, 1, $sformatf("ring memory clocked in cycle %0d with its chip enable low, though its gate opens on its chip enable", e));
           else if (ring_kind[i] == 0)
-            fail($sformatf("ring memory clocked with chip enable high in cycle %0d, which is neither the read nor the write of a sample taken",
-                           e));
+            edge_fail(r, 1, $sformatf("ring memory clocked with chip enable high in cycle %0d, which is neither the read nor the write of a sample taken",
+                                      e));
           else if (entry.write_enable != (ring_kind[i] == 2))
-            fail($sformatf("ring memory %s in cycle %0d, where the %s of a sample is due",
-                           pick(entry.write_enable, "written", "read"), e, pick(ring_kind[i] == 2, "write", "read")));
+            edge_fail(r, 1, $sformatf("ring memory %s in cycle %0d, where the %s of a sample is due",
+                                      pick(entry.write_enable, "written", "read"), e, pick(ring_kind[i] == 2, "write", "read")));
           else
             ring_hit[i] = 1'b1;
         end else if (r == COEF_MEMORY) begin
@@ -1123,17 +1134,17 @@ module txlc_clock_edges_tb;
                                       : int'(entry.address) == coef_address[i])) begin
             coef_hit[i] = 1'b1;
           end else if (coef_address[i] != NO_READ && entry.chip_enable) begin
-            fail($sformatf("coefficient memory %s word %0d in cycle %0d, where the phase read of word %0d is due",
-                           pick(entry.write_enable, "writes", "reads"), entry.address, e, coef_address[i]));
+            edge_fail(r, 1, $sformatf("coefficient memory %s word %0d in cycle %0d, where the phase read of word %0d is due",
+                                      pick(entry.write_enable, "writes", "reads"), entry.address, e, coef_address[i]));
           end else if (entry.chip_enable) begin
             matched = match_window(r, e, 1'b1, entry.write_enable, int'(entry.address));
             if (matched >= 0)
               windows[matched].hits = windows[matched].hits + 1;
             else
-              fail($sformatf("coefficient memory chip enable high in cycle %0d (%s word %0d) with no phase read and no COEF_WRITE due",
-                             e, pick(entry.write_enable, "write", "read"), entry.address));
+              edge_fail(r, 1, $sformatf("coefficient memory chip enable high in cycle %0d (%s word %0d) with no phase read and no COEF_WRITE due",
+                                        e, pick(entry.write_enable, "write", "read"), entry.address));
           end else if (pending[i] == 0 && coef_address[i] == NO_READ) begin
-            fail($sformatf("coefficient memory clocked in cycle %0d with no phase read and no register access pending", e));
+            edge_fail(r, 1, $sformatf("coefficient memory clocked in cycle %0d with no phase read and no register access pending", e));
           end
         end else if (is_memory(r)) begin
           if (entry.chip_enable) begin
@@ -1142,30 +1153,30 @@ module txlc_clock_edges_tb;
               windows[matched].hits = windows[matched].hits + 1;
               note_store(r, windows[matched].base, e);
             end else
-              fail($sformatf("%s chip enable high in cycle %0d (%s word %0d), where no capture write or register read of its record is due",
-                             resource_name[r], e, pick(entry.write_enable, "write", "read"), entry.address));
+              edge_fail(r, 1, $sformatf("%s chip enable high in cycle %0d (%s word %0d), where no capture write or register read of its record is due",
+                                        resource_name[r], e, pick(entry.write_enable, "write", "read"), entry.address));
           end else if (pending[i] == 0 && !(r != RESIDUAL_MEMORY && carrier_written[i])) begin
-            fail($sformatf("%s clocked in cycle %0d with chip enable low, outside any register access and carrier word write",
-                           resource_name[r], e));
+            edge_fail(r, 1, $sformatf("%s clocked in cycle %0d with chip enable low, outside any register access and carrier word write",
+                                      resource_name[r], e));
           end
         end else if (r >= SQUARE_GATE && r < TABLE_GATE) begin
           if (!history_allowed[i])
-            fail($sformatf("%s passes an edge in cycle %0d, which is no history shift", resource_name[r], e));
+            edge_fail(r, 1, $sformatf("%s passes an edge in cycle %0d, which is no history shift", resource_name[r], e));
         end else if (r >= TABLE_GATE && r < TABLE_GATE + 4) begin
           if (pending[i] == 0 && !reset_open[i])
-            fail($sformatf("%s passes an edge in cycle %0d with no register access pending and no core reset",
-                           resource_name[r], e));
+            edge_fail(r, 1, $sformatf("%s passes an edge in cycle %0d with no register access pending and no core reset",
+                                      resource_name[r], e));
         end else if (r >= STAGE_GATE && r < STAGE_GATE + 4) begin
           if (!stage_window[(r - STAGE_GATE) * stretch + i] && !reset_open[i])
-            fail($sformatf("%s passes an edge in cycle %0d with no staging write of lane %0d and no core reset",
-                           resource_name[r], e, r - STAGE_GATE));
+            edge_fail(r, 1, $sformatf("%s passes an edge in cycle %0d with no staging write of lane %0d and no core reset",
+                                      resource_name[r], e, r - STAGE_GATE));
         end else if (r >= CARRIER_SLOT && r < STAGE_GATE) begin
           matched = match_window(r, e, 1'b0, 1'b0, 0);
           if (matched >= 0) begin
             windows[matched].hits = windows[matched].hits + 1;
             note_store(r, windows[matched].base, e);
           end else
-            fail($sformatf("%s passes an edge in cycle %0d, where no store of that slot is due", resource_name[r], e));
+            edge_fail(r, 1, $sformatf("%s passes an edge in cycle %0d, where no store of that slot is due", resource_name[r], e));
         end
       end
     end
@@ -1189,15 +1200,15 @@ module txlc_clock_edges_tb;
         items_required = items_required + 1;
         for (int r = SQUARE_GATE; r < TABLE_GATE; r++)
           if (!has_edge[r * stretch + k])
-            fail($sformatf("%s passes no edge in cycle %0d, the history shift of the sample taken in pin cycle %0d",
-                           resource_name[r], lo + k, lo + k - HISTORY_SHIFT));
+            edge_fail(r, 2, $sformatf("%s passes no edge in cycle %0d, the history shift of the sample taken in pin cycle %0d",
+                                      resource_name[r], lo + k, lo + k - HISTORY_SHIFT));
       end
       if (ring_required[k] && !ring_hit[k]) begin
-        fail($sformatf("no ring %s in cycle %0d for the sample taken %0d cycles before",
-                       pick(ring_kind[k] == 2, "write", "read"), lo + k, ring_offset + ring_kind[k] - 1));
+        edge_fail(RING_MEMORY, 2, $sformatf("no ring %s in cycle %0d for the sample taken %0d cycles before",
+                                            pick(ring_kind[k] == 2, "write", "read"), lo + k, ring_offset + ring_kind[k] - 1));
       end
       if (coef_required[k] && !coef_hit[k])
-        fail($sformatf("no phase read of coefficient word %0d in cycle %0d", coef_address[k], lo + k));
+        edge_fail(COEF_MEMORY, 2, $sformatf("no phase read of coefficient word %0d in cycle %0d", coef_address[k], lo + k));
       if (ring_required[k] || coef_required[k])
         items_required = items_required + 1;
     end
@@ -1205,15 +1216,15 @@ module txlc_clock_edges_tb;
       if (windows[w].required)
         items_required = items_required + 1;
       if (windows[w].required && windows[w].hits == 0 && is_memory(windows[w].resource))
-        fail($sformatf("%s: no %s of word %0d with chip enable high on the %s in cycles %0d to %0d", windows[w].what,
-                       pick(windows[w].write, "write", "read"), windows[w].address,
-                       resource_name[windows[w].resource], windows[w].first, windows[w].last));
+        edge_fail(windows[w].resource, 2, $sformatf("%s: no %s of word %0d with chip enable high on the %s in cycles %0d to %0d", windows[w].what,
+                                                    pick(windows[w].write, "write", "read"), windows[w].address,
+                                                    resource_name[windows[w].resource], windows[w].first, windows[w].last));
       else if (windows[w].required && windows[w].hits == 0)
-        fail($sformatf("%s: no edge of %s in cycles %0d to %0d", windows[w].what, resource_name[windows[w].resource],
-                       windows[w].first, windows[w].last));
+        edge_fail(windows[w].resource, 2, $sformatf("%s: no edge of %s in cycles %0d to %0d", windows[w].what, resource_name[windows[w].resource],
+                                                    windows[w].first, windows[w].last));
       if (windows[w].single && windows[w].hits > 1)
-        fail($sformatf("%s: %0d %s edges in cycles %0d to %0d, expected one", windows[w].what, windows[w].hits,
-                       resource_name[windows[w].resource], windows[w].first, windows[w].last));
+        edge_fail(windows[w].resource, 1, $sformatf("%s: %0d %s edges in cycles %0d to %0d, expected one", windows[w].what, windows[w].hits,
+                                                    resource_name[windows[w].resource], windows[w].first, windows[w].last));
     end
     foreach (spans[s]) begin
       count = 0;
@@ -1223,10 +1234,15 @@ module txlc_clock_edges_tb;
           count = count + 1;
       items_required = items_required + 1;
       if (count == 0)
-        fail($sformatf("%s %s in cycles %0d to %0d, during %s", resource_name[spans[s].resource],
-                       pick(is_memory(spans[s].resource), "is not clocked", "passes no edge"),
-                       spans[s].first, spans[s].last, spans[s].what));
+        edge_fail(spans[s].resource, 2, $sformatf("%s %s in cycles %0d to %0d, during %s", resource_name[spans[s].resource],
+                                                  pick(is_memory(spans[s].resource), "is not clocked", "passes no edge"),
+                                                  spans[s].first, spans[s].last, spans[s].what));
     end
+    for (int k = 0; k < 3 * SOURCES; k++)
+      if (edge_failures[k] > 2)
+        fail($sformatf("%s: %0d more %s", resource_name[k / 3], edge_failures[k] - 2,
+                       pick(k % 3 == 0, "edges during the core reset",
+                            pick(k % 3 == 1, "edges outside the cycles of the specification", "missing edges"))));
     edges_checked = edges_checked + edges_in_range;
 
     $display("txlc_clock_edges_tb: %s: %s: cycles %0d to %0d, %0d samples taken, %0d register accesses, %0d edges checked, %0d required edges or windows, %0d errors",
