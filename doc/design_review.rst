@@ -345,5 +345,5 @@ sign-off run on release 1.4's final database with the spares passed
    * - DR51
      - The clock root moved from the tree builder's wire repair into ``flow/clock_trunk.tcl`` with no run record, and the section Clock tree still described the repair as the root.
      - minor
-     - The section Clock tree gives the designed root, and runs/spares.rst compares the path from the pin to the centre buffer in R21 and release 1.5.
+     - The section Clock tree gives the designed root, and the run record *Spare cells and the clock root: development run T22* compares the path from the pin to the centre buffer in R21 and release 1.5.
      - sign-off ``clocks`` (clock pin slew at TT) and ``scripts/check_clock.tcl`` on the release run

@@ -634,7 +634,7 @@ open. A change disconnects a spare from its tie, wires it into the logic
 and leaves every cell, fill cell and implant where it was.
 
 Release 1.2's clip flag is the size of one change: 117 gates and one
-flip-flop (runs/eco_clip.rst). Mapped by the same ABC call onto the spare
+flip-flop (run record *Runs E8 to E11: the clip flag ECO*). Mapped by the same ABC call onto the spare
 kinds alone (``make spare-map``, ``eco/clip_logic.sv``), its logic takes
 137 gates. The spare kinds are LVT, as synthesis maps, because the
 threshold flavour is an implant and cannot change in metal. The mix is
@@ -893,19 +893,20 @@ Verification
 ------------
 
 The testbench compares every residual with the bit-exact model in
-lock-step, and its sustained workload measures the throughput. Three
-mutants of the RTL change no output at the pins, so no test can catch
-them. Holding the chip enable of the carrier 1 capture memory or of the
-ring memory high adds reads whose data is never used, because a capture
-read returns the data of the cycle after its grant and the ring's read
-data is taken only in the cycle after a sample is taken, and the design
-enables both of those reads as well. Inverting the clock of the third
-residual word's clock gate loads that word half a cycle early with the
-same value, because the residual register changes only on rising edges.
-The argument for each, and a cycle-by-cycle comparison of the design and
-the mutant under random legal traffic that found no difference, are in
-the run record of mutant draws 2 to 5. Neither is a formal proof. The
-clock gates of release 1.3 add survivors of the same kind: the carrier
-memories' gate held open and the ring memory's enable held high pass
-clock edges at which the chip enable is low, which no output shows
-(runs/mutants_gating.rst).
+lock-step, and its sustained workload measures the throughput. A gate
+held open, a chip enable held high or a gate clocked on the wrong edge
+changes no output at the pins, so the clock edge bench
+(``tests/txlc_clock_edges_tb.sv``) records every rising edge of each
+memory's clock pin and each gate's output, with the memories' chip
+enables, write enables and addresses, through probes bound to the clock
+gate and SRAM cell types. It checks them in every cycle against this
+specification: the table *Clock gates*, the ring's read and write after
+each take, the eight phase reads of each sweep, the capture's word stores
+and writes, register accesses and core resets. Where this specification
+gives a bound and no exact cycle, the bench holds the design to the
+bound and to one offset within each run (run record *Clock edge bench:
+gated clocks and chip enables in every cycle*). With it,
+every mutant of the five draws that holds a gate or chip enable open or
+inverts a gate's clock is caught. One mutant of the clip subtraction
+(bit 10 of a 17-bit difference) changes no output and stays undecided by
+the proof.
