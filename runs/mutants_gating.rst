@@ -260,7 +260,10 @@ Not checked
   not reach inside the design, and the mutant runs simulate a flattened
   netlist in which the RTL's hierarchical names do not exist. An extra edge
   while the chip enable is low is therefore visible to no test, which is
-  why 9, 11 (draw 2), 18, 101 and 109 stay survivors.
+  why 9, 11 (draw 2), 18, 101 and 109 stay survivors. Release 1.5 adds a
+  bench that sees them through probes bound to the cell types, and catches
+  all six (*Clock edge bench: gated clocks and chip enables in every
+  cycle*).
 - The arguments for the survivors are not formal proofs. The gating bench
   and the locked testbench pass with each of them applied.
 - Scan mode (``test_mode`` high) is not exercised by the gating bench.
