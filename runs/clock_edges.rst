@@ -130,9 +130,9 @@ Runs
    ===========  =======  =======  ========  =======  ======================================================================
 
 Every run also reads and writes unlisted addresses and staging lanes 4 to
-7. The three runs take 0.44 s of wall time in sign-off's coverage build
-of draw 5 (0.10, 0.05 and 0.29 s), and all 18 runs of the three benches
-2.6 s.
+7. The three runs take 0.32 s of wall time in sign-off's coverage build
+of draw 5 (0.10, 0.06 and 0.17 s), and all 18 runs of the three benches
+1.9 s.
 
 Faults applied by hand
 ----------------------
@@ -195,7 +195,12 @@ The five draws ran with all three benches, two at a time, ``-j 4``::
     signoff run signoff/txlc.toml --only mutants,coverage --out build/clock_edges/default -j 4 -v
     signoff run signoff/txlc.toml --only mutants,coverage --seed N --out build/clock_edges/seedN -j 4 -v
 
-N runs from 2 to 5. Every run passed both checks. Coverage is unchanged,
+N runs from 2 to 5. The draws ran twice, the first time before the bench
+capped its failure reports per clock, and both rounds gave the same
+verdicts, equivalents, survivors and mutants caught by this bench. Only
+the locked testbench's run that caught a mutant first differs between
+the rounds, because the runs end in another order. The figures below are
+those of the second round. Every run passed both checks. Coverage is unchanged,
 100% of lines (436 of 436) and 99.351% of branches (153 of 154), the
 ``test_mode`` arm of ``txlc_reset_sync`` still uncovered.
 
