@@ -9,6 +9,35 @@
 estimate_parasitics -placement
 repair_design -max_wire_length 60 -slew_margin 10 -verbose
 
+# Split the nets of x1 drivers again where a load lies over 45 um away
+# A weak driver's slew climbs steeply with its wire, and a route that goes
+# round a macro comes out longer than the placement estimate. On the global
+# route of release run R22's second attempt an OAI21x1 drove 57 um across
+# the ring macro to one D pin at 299.7 ps at SS, and the global-route check
+# stopped the flow.
+estimate_parasitics -placement
+set weak_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || $driver eq "NULL"
+      || ![regexp {x1_|xp[0-9]+_} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set farthest 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {$farthest > 45 * [[ord::get_db_block] getDbUnitsPerMicron]} {
+    lappend weak_nets [$net getName]
+  }
+}
+foreach name $weak_nets {
+  rsz::repair_net_cmd [get_nets $name] 45e-6 0.1 0.0
+}
+utl::info FLW 932 "Split the wires of [llength $weak_nets] nets whose x1 driver has a load over 45 um away."
+
 # Repair setup at the slow corner, then legalize the new cells
 estimate_parasitics -placement
 repair_timing_helper -setup
