@@ -5,9 +5,14 @@
 # behind BUFx2 to BUFx5 buffers took up to 96 ps of slew past their driver at
 # SS, and one driver stood at 302 ps, so the global-route check
 # (grt_electrical.tcl) stopped the flow. A 60 um wire takes about a quarter
-# of that slew.
+# of that slew. The fanout limit here is 48, under the SDC's 64: on the
+# global route of release run R22's third attempt a BUFx10 drove 56 loads
+# spread over 26 x 22 um of the square history, whose slew reached 205 ps
+# at FF, 329 ps once scaled by the global-route check.
 estimate_parasitics -placement
+set_max_fanout 48 [current_design]
 repair_design -max_wire_length 60 -slew_margin 10 -verbose
+set_max_fanout 64 [current_design]
 
 # Split the nets of x1 drivers again where a load lies over 45 um away
 # A weak driver's slew climbs steeply with its wire, and a route that goes
