@@ -305,7 +305,7 @@ sign-off run on release 1.4's final database with the spares passed
    * - DR43
      - The plan counted the clusters within 30 um of any flip-flop of a zone and concluded that seven of them serve a change of the clip flag's size. No flip-flop had more than four clusters within 30 um, and the clip flag's detection alone maps to 113 cells with only three clusters within 30 um of the registers it reads.
      - serious
-     - The capacity is stated at a point: within 60 um of every flip-flop, the wire split length, the spares hold the clip flag's mapped change of each kind. Each cluster holds a quarter of it, rounded up (49 cells, 1,960 in the block), because the four nearest cluster centres of every flip-flop lie within 58.4 um in run T22.
+     - The capacity is stated at a point: within 60 um of every flip-flop, the wire split length, the spares hold the clip flag's mapped change of each kind. Each cluster holds a quarter of it, rounded up (47 cells, 1,880 in the block), because the four nearest cluster centres of every flip-flop lie within 58.4 um in run T22.
      - ``scripts/check_spares.py``, capacity item (fails on the plan of 35 cells a cluster for 1,196 flip-flops of T22)
    * - DR44
      - Each single-stock kind had a margin of one cell, and ABC maps without regard to the stock: the clip logic written another way, proved equal, maps to 9 ``NOR2x1`` against 7.

@@ -639,7 +639,7 @@ kinds alone (``make spare-map``, ``eco/clip_logic.sv``), its logic takes
 137 gates. The spare kinds are LVT, as synthesis maps, because the
 threshold flavour is an implant and cannot change in metal. The mix is
 that of the mapped change, together with a buffer for longer wires and
-two scan flip-flops a cluster.
+a scan flip-flop in each cluster.
 
 A spare must lie close to the logic that it joins. Placement splits every
 wire over 60 um, and a change adds no buffer of its own, so a wire from a
@@ -672,9 +672,9 @@ lands.
    ``XOR2x1``         1            2                   4             40
    ``XNOR2x1``        1            3                   4             40
    ``BUFx4``          1            0                   4             40
-   ``SDFHx1``         2            1 (flip-flop)       8             80
-   ``TIELOx1``        5            ties                20            200
-   Total              49           138                 196           1,960
+   ``SDFHx1``         1            1 (flip-flop)       4             40
+   ``TIELOx1``        4            ties                16            160
+   Total              47           138                 188           1,880
    =================  ===========  ==================  ============  ==========
 
 The block holds 40 identical clusters (``flow/spare_clusters.csv``,
@@ -688,7 +688,7 @@ clusters in both channels between the capture macros, and a centre within
 within 28.3 um of a centre, which leaves 1.7 um for a cluster's own width.
 The four nearest centres of every flip-flop lie within 58.4 um of it on
 the placement of run T22, so each cluster holds a quarter of the mapped
-change of each kind, rounded up, and four clusters hold 196 cells against
+change of each kind, rounded up, and four clusters hold 188 cells against
 the 138 that the change needs. The margin is nil for ``NAND2x1`` and
 ``OA21x2``, so a change mapped with more of those takes the next cluster.
 
@@ -708,7 +708,7 @@ the 138 that the change needs. The margin is nil for ``NAND2x1`` and
 
 Each cluster fills a window 3.78 um wide around its centre, row by row
 outward from the centre row, on free sites between the tap cells. Its
-49 cells take about 18.7 um of row, or five rows. The five tie cells
+47 cells take about 17.2 um of row, or five rows. The four tie cells
 stand first, and each ties up to 26 inputs low, well inside the SDC's
 fanout limit of 64 and within the cluster's few micrometres. Every input
 of every spare is tied, flip-flops' ``CLK``, ``D``, ``SE`` and ``SI``
@@ -770,7 +770,7 @@ that were connected.
 
 A metal-only change cannot add a cell beyond the spares, resize a cell or
 change a threshold flavour, repair hold with new delay cells, or add more
-than the two flip-flops of each nearby cluster. A change that needs any
+flip-flops than the nearby clusters hold, one each. A change that needs any
 of these is a base-layer change.
 
 Power grid

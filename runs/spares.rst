@@ -8,8 +8,8 @@ plan (sections Spare cells and Clock tree). Development run T22 tried both
 on the full flow, ``make signoff THREADS=8`` from a clean checkout of
 commit 97b0326 with an empty build folder. T22 placed the first plan of 35
 cells a cluster (1,400 spares). The review that followed (DR40 to DR51)
-raised the clusters to 49 cells, and release run R22 is the first run with
-1,960 spares (``final_r22.rst``).
+raised the clusters to 47 cells, and release run R22 is the first run with
+1,880 spares (``final_r22.rst``).
 
 The flow of T22
 ---------------
@@ -150,8 +150,8 @@ have shown: the floorplan check's chain rule (DR40), the scan check's
 rule by name (DR41), and a capacity that served a change of the clip
 flag's size nowhere (DR43). On T22's placement, 1,196 flip-flops lacked
 some kind of that change within 60 um with 35 cells a cluster, most of
-all ``INVx2`` (24 against 38). The clusters now hold 49 cells, a quarter
-of the mapped change of each kind, and ``scripts/check_spares.py`` checks
+all ``INVx2`` (24 against 38). The clusters now hold 47 cells, a quarter
+of the mapped change of each kind with one flip-flop, and ``scripts/check_spares.py`` checks
 the stock within 60 um of every flip-flop. On release 1.4's final
 database with the new clusters inserted, the check passes with a least
 margin of zero ``NAND2x1``. The chain checks now take a scan flip-flop
@@ -168,4 +168,4 @@ Not checked
 - The capacity item measures to the plan's cluster centres, and the cells
   lie up to 2 um from them.
 - T22's figures come from the plan of 35 cells a cluster. The clusters of
-  49 cells were run in R22 alone.
+  47 cells were run in R22 alone.
