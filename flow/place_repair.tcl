@@ -8,10 +8,12 @@
 # of that slew. The fanout limit here is 48, under the SDC's 64: on the
 # global route of release run R22's third attempt a BUFx10 drove 56 loads
 # spread over 26 x 22 um of the square history, whose slew reached 205 ps
-# at FF, 329 ps once scaled by the global-route check.
+# at FF, 329 ps once scaled by the global-route check. The slew margin is
+# 20%: in the fourth attempt two BUFx2 that drove 48 loads each stood at
+# 282.6 ps at SS on placement parasitics and 302.7 ps on the global route.
 estimate_parasitics -placement
 set_max_fanout 48 [current_design]
-repair_design -max_wire_length 60 -slew_margin 10 -verbose
+repair_design -max_wire_length 60 -slew_margin 20 -verbose
 set_max_fanout 64 [current_design]
 
 # Split the nets of x1 drivers again where a load lies over 45 um away
