@@ -45,6 +45,27 @@ foreach name $weak_nets {
 }
 utl::info FLW 932 "Split the wires of [llength $weak_nets] nets whose x1 driver has a load over 45 um away."
 
+# Drive every net of more than 32 loads with a BUFx6f at least
+# The fanout buffers that the repair picks meet the slew limit on placement
+# parasitics and no more. In release run R22's fifth attempt a BUFx3 drove
+# 48 loads over 19 x 23 um of the lanes at 257 ps at SS, their wire added
+# 54 ps on the global route, and the global-route check scaled that to
+# 360 ps.
+set strengthened 0
+foreach net [[ord::get_db_block] getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || $driver eq "NULL"
+      || [llength [$net getITerms]] <= 33} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[regexp {^BUFx(2|3|4|4f|5)_} [[$inst getMaster] getName]]} {
+    replace_cell [get_cells [$inst getName]] BUFx6f_ASAP7_75t_L
+    incr strengthened
+  }
+}
+utl::info FLW 933 "Drove $strengthened nets of more than 32 loads with a BUFx6f."
+
 # Repair setup at the slow corner, then legalize the new cells
 estimate_parasitics -placement
 repair_timing_helper -setup
