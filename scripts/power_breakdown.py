@@ -558,6 +558,15 @@ def main():
     roots, clock_cells, endpoints, role = trace_clocks(ports, cells, library, sinks)
     progress(f"clock ports {', '.join(roots)}: {len(clock_cells)} clock cells, {len(endpoints):,} clock pins")
 
+    # An unused spare flip-flop has its clock on a tie cell, and counts with
+    # the registers for its leakage
+    def tied_clock(name):
+        for pin, nets in cells[name][1].items():
+            if pin == "CLK":
+                return all(net in drivers and drivers[net][0] is not None
+                           and cells[drivers[net][0]][0].startswith("TIE") for net in nets)
+        return False
+
     # Classify every instance
     groups = {}
     for name, (master, _) in cells.items():
@@ -572,7 +581,7 @@ def main():
                 fail(f"latch {name} is on no clock tree")
             group = "lockup latch"
         elif kind == "sequential" and "ff" in library[master]["kind"]:
-            if name not in endpoints:
+            if name not in endpoints and not tied_clock(name):
                 fail(f"flip-flop {name} is on no clock tree")
             group = "registers"
         elif kind == "gate":
@@ -805,7 +814,7 @@ def main():
     calibration = []
     behind = {}
     for name, group in groups.items():
-        if group != "registers":
+        if group != "registers" or name not in endpoints:
             continue
         master, pins = cells[name]
         cell = library[master]
