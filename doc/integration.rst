@@ -69,31 +69,30 @@ every arc.
    ``txlc_shift_ss.sdc``, ``txlc_shift_ff.sdc``        stand-alone scan shift constraints, one corner each
    ==================================================  ===============================================================
 
-Releases 1.3 and 1.4 were each laid out again from their RTL on release
+Releases 1.3 to 1.5 were each laid out again from their RTL on release
 1.2's outline, pins and pin order, and ``make views`` checks that their
 ``txlc.lef`` and ``txlc_pins.csv`` are byte-equal to release 1.2's (and
-so to 1.1's). A top that holds release 1.2 or 1.3 keeps its floorplan,
-LEF and pin placement, and takes release 1.4's Liberty pairs, netlist,
-SPEF, GDS and stand-alone SDC. The function at the ports and registers is
-release 1.2's.
+so to 1.1's). A top that holds release 1.2, 1.3 or 1.4 keeps its
+floorplan, LEF and pin placement, and takes release 1.5's Liberty pairs,
+netlist, SPEF and GDS. The function at the ports and registers is release
+1.2's.
 
-What a top updates from release 1.3 to release 1.4:
+What a top updates from release 1.4 to release 1.5:
 
-- The clock gates' test enable. Every gate's ``SE`` is now driven from
-  ``scan_en``, not ``test_mode`` (section Test). A top's test program
-  and ATPG set-up must treat the gates as open in shift only, and closed
-  in capture where their functional enable is low.
-- The shift constraints. Release 1.3's stand-alone shift SDC held
-  ``scan_en`` at 1 at its port, so OpenSTA left every flip-flop behind a
-  clock gate unclocked and ``scan_in[6]``, ``scan_in[7]`` and
-  ``scan_out[7]`` untimed. Release 1.4's holds ``scan_en`` at 1 at the
-  ``SE`` pins of the scan flip-flops and leaves the port free, so a top
-  that reads it times all 16 scan ports and the port's path to each
-  gate's ``SE`` pin. Replace any copy of release 1.3's shift SDC.
-- The clock arrivals, scan chain lengths and power, as the sections below
-  give. The mean ``core_clk`` arrival is 8.5 ps later at SS and the mean
-  ``reg_clk`` arrival 18.8 ps earlier, so a top balanced to release 1.3's
-  views moves its clocks to the block by those amounts (section Clocks).
+- The netlist, the Liberty pairs, the SPEF and the GDS, and the
+  stand-alone SDC, whose port delays count from the new clock arrivals.
+  The LEF and the pin order file keep their content, and the scan chains
+  keep their lengths (605, 605 and six of 604) and ports.
+- The netlist and the GDS hold 1,880 spare cells (``spare_c00_*`` to
+  ``spare_c39_*``) with every input tied low and every output open. They
+  change no function, and a top's LVS and equivalence check must accept
+  them as they are. A later metal-only change of the block connects some
+  of them and keeps every base layer.
+- The clock arrivals, as section Clocks gives. The mean ``core_clk``
+  arrival is 3.1 ps earlier at SS (4.3 ps at TT, 4.8 ps at FF) and the
+  mean ``reg_clk`` arrival 6.7 ps later (5.1 ps, 4.0 ps), so a top
+  balanced to release 1.4's views moves its clocks to the block by those
+  amounts.
 
 Read each corner's models as a pair, after the standard-cell libraries of
 that corner: the plain model with ``read_liberty -max`` and the ``_early``
@@ -144,16 +143,18 @@ there, or closer together. A coarser top grid raises the block's drop.
    ==========================================  ===========================================
    Figure                                      Value
    ==========================================  ===========================================
-   Power on the sustained workload, TT         33.9 mW by sign-off (run R21), of it 6.9 mW
+   Power on the sustained workload, TT         34.2 mW by sign-off (run R22), of it 6.9 mW
                                                the drop analysis' fixed macro figures
-   Static drop of the block, VDD / VSS         0.75% / 0.82% (5.3 / 5.7 mV), run R21
+   Static drop of the block, VDD / VSS         0.85% / 0.84% (6.0 / 5.9 mV), run R22
    ==========================================  ===========================================
 
 The block's power changes with what it does, because it gates the clocks
 of its SRAMs, its history line and its pruning table. The project's own
 estimate (``make mode-power``: a gate-level run of the final netlist,
 activity cut to the active window, TT with the routed parasitics, no
-glitches and no fixed macro figures) gives these figures for run R21.
+glitches and no fixed macro figures) gives these figures for run R21,
+release 1.4. It was not run on release 1.5, whose workload power by
+sign-off is 0.24 mW higher.
 
 .. table:: Own power estimate per mode, run R21, TT (mW)
 
@@ -176,9 +177,10 @@ A compiled SRAM whose Liberty charges a deselected cycle less than a
 selected one would show a smaller saving, and a top should budget the
 macros from its own SRAM views.
 
-In run R21 the worst drop of VDD sits beside the west edge of the ring
-macro, at (113.8, 62.4) um, and that of VSS on the south edge at
-(128.3, 4.3) um, both at clock buffers below the trunk tap ``clock_trunk_tap_1``.
+In run R22 the worst drop of VDD sits beside the west edge of the ring
+macro, at (113.8, 61.8) um, at a clock buffer below the trunk tap
+``clock_trunk_tap_1``, and that of VSS on the south edge at
+(140.2, 6.5) um, at a hold buffer beside the coefficient macro.
 
 The drop limit is 3% of the supply on each rail for the block and the top
 together, since their drops add. The block's grid is designed for 2%.
@@ -193,35 +195,35 @@ Both enter on the west edge, ``core_clk`` at its middle. Inside the block
 trees, and the SRAM clock pins are clocked ahead of the flip-flops to
 cover the macros' hold.
 
-.. table:: Clock arrivals of release 1.4 (run R21), routed (latest and median from ``scripts/check_clock.tcl`` without derates, mean from sign-off)
+.. table:: Clock arrivals of release 1.5 (run R22), routed (latest and median from ``scripts/check_clock.tcl`` without derates, mean from sign-off)
 
    ============  =======================  =======================  ============================
    Clock         Latest flip-flop, SS/FF  Median, SS/FF            Mean used by the port
                                                                    budgets, SS/TT/FF
    ============  =======================  =======================  ============================
-   ``core_clk``  285.1 / 188.8 ps         270.1 / 175.0 ps         266.3 / 206.2 / 173.1 ps
-   ``reg_clk``   255.0 / 166.4 ps         250.2 / 162.0 ps         246.8 / 190.4 / 159.7 ps
+   ``core_clk``  281.5 / 184.6 ps         269.2 / 171.9 ps         263.2 / 201.9 / 168.3 ps
+   ``reg_clk``   261.1 / 169.3 ps         256.3 / 166.0 ps         253.5 / 195.5 / 163.7 ps
    ============  =======================  =======================  ============================
 
-The ``core_clk`` flip-flops spread over 24.7 ps at SS and 22.7 ps at FF
-(goal 30 ps). Against release 1.3 (run R17: 257.8 / 199.1 / 168.4 ps for
-``core_clk`` and 265.6 / 203.9 / 170.0 ps for ``reg_clk``), the mean
-``core_clk`` arrival is 8.5 ps later at SS, 7.1 ps at TT and 4.7 ps at FF,
-and the mean ``reg_clk`` arrival 18.8 ps earlier at SS, 13.5 ps at TT and
-10.3 ps at FF. Release 1.4's clock tree stage moves each leaf driver whose
-farthest flip-flop lies 30 um or more away to the middle of its
-flip-flops, four of them on ``reg_clk``. A top balanced to release 1.3's
-views must move its clocks to the block by these amounts. The SRAM clock
-pins arrive 55.5 to 89.1 ps ahead of the flip-flops' median at SS and 35.9
-to 52.3 ps at FF, on purpose, to cover the macros' hold. The capture
-memories lead by the most (85 to 89 ps at SS). The block's internal hold
-margin at FF is +12.6 ps in both modes, from sign-off.
+The ``core_clk`` flip-flops spread over 24.2 ps at SS and 22.9 ps at FF
+(goal 30 ps). Against release 1.4 (run R21: 266.3 / 206.2 / 173.1 ps for
+``core_clk`` and 246.8 / 190.4 / 159.7 ps for ``reg_clk``), the mean
+``core_clk`` arrival is 3.1 ps earlier at SS, 4.3 ps at TT and 4.8 ps at
+FF, and the mean ``reg_clk`` arrival 6.7 ps later at SS, 5.1 ps at TT and
+4.0 ps at FF. Release 1.5's trunk script places the root buffer between
+the pin and the centre buffer itself, where the tree builder's wire repair
+used to put one. A top balanced to release 1.4's views must move its
+clocks to the block by these amounts. The SRAM clock pins arrive 61.8 to
+91.9 ps ahead of the flip-flops' median at SS and 39.5 to 52.3 ps at FF,
+on purpose, to cover the macros' hold. The capture memories lead by the
+most (87.7 to 91.9 ps at SS). The block's internal hold margin at FF is
++13.2 ps in both modes, from sign-off.
 
 Treat the mean arrival in the table as the block's clock latency when you
 balance your tree: the port budgets below count from it, so your
 flip-flops that talk to the block must see their clock at the block's pin
 plus that latency. A copy inside a hierarchy can lose a few picoseconds
-of hold against the block timed alone, and the block leaves 12.6 ps at FF,
+of hold against the block timed alone, and the block leaves 13.2 ps at FF,
 so time the top flat with the block's netlist and SPEF, or keep that
 margin in your own paths.
 
@@ -299,7 +301,7 @@ and take a capture edge only through their gates. With ``test_mode``
 high each domain leaves reset two cycles of its own clock after its port
 rises, not four.
 
-.. table:: Scan chains of release 1.4 (``scripts/scan_shift.py`` on the final netlist of run R21)
+.. table:: Scan chains of releases 1.4 and 1.5 (``scripts/scan_shift.py`` on the final netlists of runs R21 and R22, which gave the same chains)
 
    =======  =================================  =============  ================================
    Chain    Flip-flops                         Output         First and last element
@@ -327,7 +329,8 @@ because the capture's read select is held in twelve one-hot flip-flops in
 place of four. Its chains were stitched anew, so chains 0 and 1 have 605
 flip-flops and invert, and the others have 604 and do not (release 1.3:
 604 in chains 0 and 1, not inverted, and 603 in the others, inverted).
-Chain 7 ends on a history flip-flop behind a clock gate, which passes
+Release 1.5 keeps these chains, and its 40 spare flip-flops, whose clock
+is tied, stay out of them. Chain 7 ends on a history flip-flop behind a clock gate, which passes
 every shift edge because ``scan_en`` is high. Shift a chain for as many
 cycles as it has flip-flops before its first bit appears at
 ``scan_out[i]``.

@@ -346,3 +346,31 @@ buffers that split wires over 60 um, the clock tree adds 0.09 mW with 19
 more cells, and the capture unit 0.05 mW. The gates are open in the same
 share of cycles as in R17, since ``scan_en`` is low in the workload.
 
+
+Release 1.5 against release 1.4
+-------------------------------
+
+Release 1.5 adds 1,880 spare cells with their inputs tied, builds the
+clock root in the trunk script, and repairs placement with more margin.
+Run R22 laid it out from commit 5a68b43, and its sign-off power check gave
+34.19 mW on the same workload, corner and method. ``power_r22.txt`` is
+this script's output on R22's sign-off folder, with the unused spare
+flip-flops, whose clock is tied, counted with the registers.
+
+.. table:: Power by group on the workload, TT (mW; macro figures are estimates)
+
+   ==========================  ======  ======  =======
+   Group                       R21     R22     Change
+   ==========================  ======  ======  =======
+   Clock network               3.242   3.215   -0.027
+   Registers                   5.933   5.943   +0.010
+   Combinational logic         14.149  14.391  +0.242
+   Macros                      3.029   3.030   +0.001
+   Leakage, every cell         0.693   0.709   +0.016
+   ``power.macro_mw``          6.900   6.900   0
+   Total                       33.946  34.188  +0.242
+   ==========================  ======  ======  =======
+
+By unit, the crossbar adds 0.12 mW and the four lanes 0.14 mW, where
+placement's fanout limit of 48 and its stronger fanout buffers sit. The
+spares switch nothing, and add to the leakage alone.

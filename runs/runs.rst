@@ -481,10 +481,30 @@ timing figures are estimates.
      - 0 router, 0 judged
      - 7,110
      - 56,160
+   * - R22, attempts 1 to 5
+     - 8624a30, 22ccad8, e8360f6, 4b9c56e, 2340e2a
+     - release runs of 1.5 from clean checkouts, each stopped by the global-route electrical check (18, 1, 8, 52 and 26 pins over once scaled), each cause fixed in the next commit (``final_r22.rst``)
+     - not routed
+     -
+     -
+     - 0 (12.15 to 12.18%)
+     - not run
+     -
+     -
+   * - R22
+     - 5a68b43
+     - release run of 1.5, sixth attempt: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, SIGNOFF PASS with every own script passing (9), 1,880 spare cells checked in place (``final_r22.rst``)
+     - +20.0
+     - 0
+     - +13.2 ps at FF
+     - 0 (12.18%)
+     - 0 router, 0 judged
+     - 7,174
+     - 56,976
 
 Runs marked "working tree" used RTL and scripts between two commits, while
 the RTL and flow were still being written; P3 is the first run of committed
-files. Records: ``spares.rst`` (T22, spare cells and the clock root), ``clock_edges.rst`` (the clock edge bench and its mutant draws), ``final_r21.rst`` (R21, release 1.4), ``grt_check.rst`` (T21's first pass and the global-route check on R17), ``select_net.rst`` (R17's select net), ``shift_timing.rst`` (T21's second pass, shift timing of the gated chains), ``final_r17.rst`` (R17, release 1.3, E17, E18, R20), ``gating_runs.rst`` (D1 to D4, C1 to C3, release 1.3's layout), ``routed_hold.rst`` (E12, E13), ``leakage.rst`` (E14 to E16), ``power.rst`` (power breakdowns), ``mutants_gating.rst``, ``final_r15.rst`` (R15, release 1.2), ``eco_clip.rst`` (E8 to E11, release 1.2's ECO), ``final_r14.rst`` (R14, release 1.1), ``final_r10.rst`` (R10, release 1.0), ``clock_trunk.rst`` (T1 to T12, R5 to R9, T16, T20, R11 to R13), ``routed_repair.rst`` (E2 to E7), ``lane_zones.rst`` (T6, T13 to T15, T17 to T19),
+files. Records: ``final_r22.rst`` (R22 and its five stopped attempts, release 1.5), ``spares.rst`` (T22, spare cells and the clock root), ``clock_edges.rst`` (the clock edge bench and its mutant draws), ``final_r21.rst`` (R21, release 1.4), ``grt_check.rst`` (T21's first pass and the global-route check on R17), ``select_net.rst`` (R17's select net), ``shift_timing.rst`` (T21's second pass, shift timing of the gated chains), ``final_r17.rst`` (R17, release 1.3, E17, E18, R20), ``gating_runs.rst`` (D1 to D4, C1 to C3, release 1.3's layout), ``routed_hold.rst`` (E12, E13), ``leakage.rst`` (E14 to E16), ``power.rst`` (power breakdowns), ``mutants_gating.rst``, ``final_r15.rst`` (R15, release 1.2), ``eco_clip.rst`` (E8 to E11, release 1.2's ECO), ``final_r14.rst`` (R14, release 1.1), ``final_r10.rst`` (R10, release 1.0), ``clock_trunk.rst`` (T1 to T12, R5 to R9, T16, T20, R11 to R13), ``routed_repair.rst`` (E2 to E7), ``lane_zones.rst`` (T6, T13 to T15, T17 to T19),
 ``views.rst``, ``mutant_draws.rst``, ``final_r3.rst`` (R3 and R4), ``clock_fixes.rst`` (B1 to B4 and E1),
 ``final_r2.rst`` (R2), ``clock_route.rst`` (R1), ``synthesis.rst`` (S1, S2, recipe and lane count) and
 ``placement.rst`` (P1 to P3). Cell counts and areas leave out the macros, taps and fill.
