@@ -51,7 +51,8 @@ The streams have no back-pressure. A sample is presented for one cycle
 with its strobe high. ``car1_valid`` and ``car2_valid`` must rise in the
 same cycles, since both carriers come from one transmit sample strobe.
 Carrier samples must be at least 8 cycles apart. At 122.88 MS/s they come
-8 or 9 cycles apart, and a sample that comes sooner is dropped.
+8 or 9 cycles apart, and a sample that comes sooner is dropped. Receive
+samples can come in any cycle, and each gives one residual.
 
 .. table:: Stream timing
 
@@ -80,8 +81,8 @@ The register port is a four-phase handshake with level signals.
    ``reg_ack`` rises until ``reg_ack`` falls. It then holds that value
    until the next access, and reads zero after ``reg_rst_n``. A write
    loads ``reg_rdata`` too when its ``reg_ack`` rises, with the value that
-   the addressed register held before the write, and the master must
-   ignore it.
+   the addressed register held before the write (zero for a capture
+   record), and the master must ignore it.
 3. The master lowers ``reg_req``.
 4. The block lowers ``reg_ack``. The master may raise ``reg_req`` again
    in the cycle after it sees ``reg_ack`` low.
@@ -141,7 +142,10 @@ Every register resets to zero on ``core_rst_n``.
    ========  ===========================================================
 
 A write of 1 clears a sticky bit. A bit that is set in the same cycle as
-the write that clears it stays set.
+the write that clears it stays set. Each sticky bit is set two cycles
+after the pin cycle of its event (for OVERFLOW, the pin cycle from which
+the estimate can be used), and a STATUS read that the core performs in
+that cycle or later returns it set.
 
 ``STATUS.CLIP`` is set when the subtraction of an estimate from a receive
 sample leaves the 16-bit range in I or in Q, so that the residual part was
@@ -182,11 +186,14 @@ stream traffic on one register or memory.
                                                 while the carrier stream pauses.
    ``ALIGN.DELAY`` change in traffic            The new delay applies from the next carrier sample taken after
                                                 the access.
-   ``ALIGN.GAP`` change                         Read while pairing waits to start. Write it before ``ENABLE``.
-   ``CTRL.ENABLE`` cleared and set              The queue is emptied and pairing starts again as after reset.
+   ``ALIGN.GAP`` change                         Read while pairing waits to start and while a capture's residual
+                                                record waits to start. Write it before ``ENABLE``.
+   ``CTRL.ENABLE`` cleared and set              The queue is emptied and pairing starts again as after reset. A
+                                                write that leaves ``ENABLE`` at 1 restarts nothing.
    Capture write against a register read        The capture write goes first and the read follows one cycle later,
                                                 returning the word as written.
-   ``CAPTURE.START`` during a capture           The capture starts again from sample 0.
+   ``CAPTURE.START`` during a capture           The capture starts again from sample 0. The old record's last
+                                                word can be lost.
    Sticky bit set against its clear             The bit stays set.
    Clip in the cycle of its clear               ``STATUS.CLIP`` stays set. A clip one cycle later sets it again
                                                 after the clear.
@@ -206,15 +213,18 @@ stream samples before that point are ignored.
    ================================  =================================================================
    Event                             What you see
    ================================  =================================================================
-   ``core_rst_n`` alone              ``res_valid`` is low and stream samples are ignored. Registers,
-                                     pruning table, history, ring fill count, queue and capture are
-                                     cleared, and the coefficient memory keeps its contents. An
-                                     access that the core performed before the reset is acknowledged
-                                     with its data. A request that arrives during the reset waits
-                                     without acknowledge until the core leaves reset, and is then
-                                     performed. A ``COEF_WRITE`` waiting for a free cycle is performed
-                                     after the reset, with the staging registers as the reset left
-                                     them (zeros).
+   ``core_rst_n`` alone              ``res_valid`` is low and stream samples are ignored. A receive
+                                     sample at the south pins after the cycle in which ``core_rst_n``
+                                     falls gives no residual. Registers, pruning table, history, ring
+                                     fill count and queue are cleared, the capture's state is cleared,
+                                     and the coefficient memory and the capture records keep their
+                                     contents. A capture word that is being written when the reset
+                                     acts may be written or lost. An access that the core performed
+                                     before the reset is acknowledged with its data. A request that
+                                     arrives during the reset waits without acknowledge until the core
+                                     leaves reset, and is then performed. A ``COEF_WRITE`` waiting for
+                                     a free cycle is performed after the reset, with the staging
+                                     registers as the reset left them (zeros).
    ``reg_rst_n`` alone               ``reg_ack`` is low from the third ``reg_clk`` edge after the fall
                                      and can still rise at the first two. A request cut by the reset
                                      is performed once or not at all, never twice, and never with

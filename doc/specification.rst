@@ -189,6 +189,10 @@ entries in front of the subtractor.
    next receive sample. An estimate that arrives in the cycle in which a
    receive sample takes from a full queue is queued.
 
+The receive stream must carry one sample for each carrier sample while
+pairing runs. A missing receive sample can shift the pairing by one sample
+until ``CTRL.ENABLE`` is cleared and set again.
+
 ``STATUS.PAIRING`` reads high from step 3 until ``CTRL.ENABLE`` is
 cleared or the queue overflows. A holding register paired by time would not serve here, because
 with both streams on the 8 and 9 cycle cadence of 122.88 MS/s the window of
@@ -246,8 +250,9 @@ A write of 1 to ``CAPTURE.START`` starts a capture, and a start during a
 capture restarts it. The carrier record holds the pairs as they leave the
 alignment ring, that is the pair *x*\ [*m* - ``D``] that enters the
 history for sample *m*, for the next 1,024 samples taken. Pair 0 belongs
-to the first sample taken after the start, *m0*, and a pair from before
-the last reset is zeros, as in the history.
+to the first sample taken in or after the cycle before the core performs
+the start, *m0*, and a pair from before the last reset is zeros, as in
+the history.
 
 The residual record starts with the first receive sample at the south pins
 in a cycle *r* >= *q* + ``G``, where *q* is the pin cycle from which the
@@ -653,29 +658,29 @@ lands.
 
 .. table:: Spare kinds
 
-   =================  ===========  ==================  ============  ==========
-   Kind (LVT)         Per cluster  Clip flag, mapped   Four clusters Block
-   =================  ===========  ==================  ============  ==========
-   ``INVx2``          10           38                  40            400
-   ``AND2x2``         6            22                  24            240
-   ``AO21x1``         5            18                  20            200
-   ``OR2x2``          3            10                  12            120
-   ``AO22x1``         3            9                   12            120
-   ``NAND2x1``        2            8                   8             80
-   ``OA21x2``         2            8                   8             80
-   ``OA22x2``         2            6                   8             80
-   ``OAI22x1``        2            6                   8             80
-   ``AOI21x1``        1            3                   4             40
-   ``AOI22x1``        1            1                   4             40
-   ``OAI21x1``        1            1                   4             40
-   ``NOR2x1``         1            2                   4             40
-   ``XOR2x1``         1            2                   4             40
-   ``XNOR2x1``        1            3                   4             40
-   ``BUFx4``          1            0                   4             40
-   ``SDFHx1``         1            1 (flip-flop)       4             40
-   ``TIELOx1``        4            ties                16            160
-   Total              47           138                 188           1,880
-   =================  ===========  ==================  ============  ==========
+   =================  ===========  ==================  =============  ==========
+   Kind (LVT)         Per cluster  Clip flag, mapped   Four clusters  Block
+   =================  ===========  ==================  =============  ==========
+   ``INVx2``          10           38                  40             400
+   ``AND2x2``         6            22                  24             240
+   ``AO21x1``         5            18                  20             200
+   ``OR2x2``          3            10                  12             120
+   ``AO22x1``         3            9                   12             120
+   ``NAND2x1``        2            8                   8              80
+   ``OA21x2``         2            8                   8              80
+   ``OA22x2``         2            6                   8              80
+   ``OAI22x1``        2            6                   8              80
+   ``AOI21x1``        1            3                   4              40
+   ``AOI22x1``        1            1                   4              40
+   ``OAI21x1``        1            1                   4              40
+   ``NOR2x1``         1            2                   4              40
+   ``XOR2x1``         1            2                   4              40
+   ``XNOR2x1``        1            3                   4              40
+   ``BUFx4``          1            0                   4              40
+   ``SDFHx1``         1            1 (flip-flop)       4              40
+   ``TIELOx1``        4            ties                16             160
+   Total              47           138                 188            1,880
+   =================  ===========  ==================  =============  ==========
 
 The block holds 40 identical clusters (``flow/spare_clusters.csv``,
 written by ``scripts/spare_plan.py``). Their centres lie in three rows at
