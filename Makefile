@@ -25,6 +25,24 @@ ORFS_LATE = $(ORFS) CORNERS="$(LATE_CORNERS)"
 
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# Release 1.6: release 1.5's RTL with eco/overflow.patch in a copy under
+# build/, and the change made in metal on release 1.5's final database
+ECO_SRC := build/eco/src
+ECO_WORK := $(CURDIR)/build/eco/flow
+ECO_RESULTS := $(ECO_WORK)/results/asap7/txlc/base
+ECO_LOGS := $(ECO_WORK)/logs/asap7/txlc/base
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+# The ECO's detailed route gives its result at one thread count only, so the
+# count is pinned whatever THREADS says
+ECO_THREADS := 8
+ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(ECO_WORK) \
+	NUM_CORES=$(ECO_THREADS) \
+	DONT_USE_CELLS="$(DONT_USE)" \
+	VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_RTL))"
+ORFS_ECO_LATE = $(ORFS_ECO) CORNERS="$(LATE_CORNERS)"
+
 SYNTH_INPUTS := $(RTL) constraints/func.sdc
 FLOORPLAN_INPUTS := flow/floorplan_size.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pin_order.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/scan_stitch.tcl flow/spare_cells.tcl flow/spare_clusters.csv flow/spare_kinds.csv flow/place_repair.tcl
@@ -55,9 +73,9 @@ endef
 
 .PHONY: all synth floorplan gp place cts grt route eco leakage final signoff views checks check-floorplan check-vt \
 	check-overflow check-clock check-cells early ci ci-function ci-flow clean-flow power-report mode-power gating-review \
-	view-set spare-map FORCE
+	view-set spare-map eco-src eco-synth eco-patch eco-grt eco-final FORCE
 
-all: final
+all: final eco-final
 
 synth: $(WORK)/synth.stamp
 floorplan: $(WORK)/floorplan.stamp
@@ -146,6 +164,63 @@ $(WORK)/final.stamp: $(WORK)/leakage.stamp FORCE
 	$(call stage,final,$(RESULTS)/6_final.gds,--section Final $(FINAL_INPUTS) $(WORK)/leakage.stamp,\
 		$(ORFS_LATE) clean_finish && $(ORFS_LATE) do-finish && $(ORFS_LATE) do-gds)
 
+# Release 1.6's sources: the patched RTL and a design description that
+# names it
+eco-src: FORCE
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl $(ECO_SRC)/
+	patch -s -d $(ECO_SRC) -p1 < eco/overflow.patch
+	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
+		d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
+		json.dump(d, open("build/eco/design.json", "w"), indent=2)' $(ECO_SRC)
+
+eco-synth: $(ECO_WORK)/synth.stamp
+eco-patch: $(ECO_WORK)/patch.stamp
+eco-grt: $(ECO_WORK)/grt.stamp
+eco-final: $(ECO_WORK)/final.stamp
+
+# Synthesis of the patched RTL, which the ECO's equivalence check takes as
+# its reference
+$(ECO_WORK)/synth.stamp: eco-src
+	$(call stage,synth,$(ECO_RESULTS)/1_synth.odb,--section "TXLC flow settings" --section Design --section Synthesis \
+		--text "$(DONT_USE)" --text "$(RTL)" $(ECO_RTL) constraints/func.sdc,\
+		$(ORFS_ECO) clean_synth && $(ORFS_ECO) synth,$(ECO_WORK))
+
+# The change on release 1.5's final database: two spares connected and
+# their nets routed, every other wire held. No net but the rerouted ones may
+# change its wire.
+ECO_PATCH_INPUTS := eco/overflow_eco.tcl flow/eco_route.tcl scripts/compare_wires.tcl
+
+$(ECO_WORK)/patch.stamp: $(WORK)/final.stamp FORCE
+	$(call stage,patch,$(ECO_RESULTS)/5_route.odb,--section "Detailed route and fill" --text "$(ECO_THREADS) $(LATE_CORNERS)" \
+		$(ECO_PATCH_INPUTS) $(WORK)/final.stamp,\
+		mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && \
+		cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_0_release.odb && cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_0_release.sdc && \
+		rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_3_eco_nets.txt && \
+		$(ORFS_ECO_LATE) run RUN_SCRIPT=$(CURDIR)/eco/overflow_eco.tcl RUN_LOG_NAME_STEM=5_3_eco_patch && \
+		[ -f $(ECO_RESULTS)/5_route.odb ] && cp $(ECO_RESULTS)/5_0_release.sdc $(ECO_RESULTS)/5_route.sdc && \
+		WIRES_BEFORE=$(ECO_RESULTS)/5_0_release.odb WIRES_AFTER=$(ECO_RESULTS)/5_route.odb \
+		WIRES_EXPECTED=$(ECO_RESULTS)/5_3_eco_nets.txt \
+		openroad -no_init -no_splash -exit -threads $(THREADS) scripts/compare_wires.tcl > $(ECO_LOGS)/5_4_compare_wires.log; \
+		status=$$?; tail -4 $(ECO_LOGS)/5_4_compare_wires.log; [ $$status -eq 0 ],\
+		$(ECO_WORK))
+
+# A fresh global route of the changed database, for the overflow check
+$(ECO_WORK)/grt.stamp: $(ECO_WORK)/patch.stamp FORCE
+	$(call stage,grt,$(ECO_LOGS)/5_5_eco_grt.log,eco/grt_check.tcl $(ECO_WORK)/patch.stamp,\
+		GRT_CHECK_ODB=$(ECO_RESULTS)/5_route.odb openroad -no_init -no_splash -exit -threads $(THREADS) \
+			eco/grt_check.tcl > $(ECO_LOGS)/5_5_eco_grt.log.tmp && \
+		mv $(ECO_LOGS)/5_5_eco_grt.log.tmp $(ECO_LOGS)/5_5_eco_grt.log,\
+		$(ECO_WORK))
+
+# Neither the routed repair, the clock balance nor the leakage stage runs,
+# since each can change a cell. The final stage extracts and writes the GDS.
+$(ECO_WORK)/final.stamp: $(ECO_WORK)/patch.stamp FORCE
+	$(call stage,final,$(ECO_RESULTS)/6_final.gds,--section Final $(FINAL_INPUTS) $(ECO_WORK)/patch.stamp,\
+		$(ORFS_ECO_LATE) clean_finish && $(ORFS_ECO_LATE) do-finish && $(ORFS_ECO_LATE) do-gds,\
+		$(ECO_WORK))
+
 # Project checks on the placed design
 checks: check-floorplan check-vt
 
@@ -184,9 +259,22 @@ SIGNOFF_CHECKS := \
 	"$(PYTHON) scripts/check_cells.py $(RESULTS)/6_final.odb" \
 	"$(PYTHON) scripts/check_spares.py $(RESULTS)/6_final.odb"
 
-signoff: $(WORK)/final.stamp
+ECO_SIGNOFF_CHECKS := \
+	"signoff run signoff/txlc_eco.toml $(SIGNOFF_ARGS)" \
+	"$(PYTHON) scripts/scan_shift.py $(ECO_RESULTS)/6_final.v --work build/eco/dft/scan_shift" \
+	"XCHECK_DESIGN=build/eco/design.json XCHECK_OUT=build/eco/xcheck sh tests/run_xcheck.sh" \
+	"$(PYTHON) scripts/check_vt_share.py $(ECO_RESULTS)/6_final.odb" \
+	"$(PYTHON) scripts/check_floorplan.py $(ECO_RESULTS)/6_final.odb --floorplan $(RESULTS)/2_floorplan.odb" \
+	"$(PYTHON) scripts/check_overflow.py $(ECO_LOGS)/5_5_eco_grt.log" \
+	"CHECK_CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
+		openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_clock.tcl" \
+	"$(PYTHON) scripts/check_cells.py $(ECO_RESULTS)/6_final.odb" \
+	"$(PYTHON) scripts/check_spares.py $(ECO_RESULTS)/6_final.odb --used $(ECO_RESULTS)/5_3_eco_spares.txt"
+
+# Release 1.5 first, then the ECO on its database (release 1.6)
+signoff: $(WORK)/final.stamp $(ECO_WORK)/final.stamp $(ECO_WORK)/grt.stamp $(ECO_WORK)/synth.stamp
 	@failed=0; total=0; \
-	for command in $(SIGNOFF_CHECKS); do \
+	for command in $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_CHECKS); do \
 		echo "== $$command"; \
 		total=$$((total + 1)); \
 		sh -c "$$command" || { failed=$$((failed + 1)); echo "FAIL: $$command"; }; \
@@ -199,7 +287,9 @@ clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(WORK)/*.stamp $(WORK)/*.hash
 
 # Continuous integration: the bench with mutants and coverage, the model test,
-# the four-state check, and the flow through global placement with its checks
+# the four-state check, and the flow through global placement with its checks.
+# Release 1.6's RTL takes the bench and coverage, because only the coverage
+# check runs the extra benches, the enable_clear case among them.
 ci: ci-function ci-flow
 
 ci-function: gating-review
@@ -208,6 +298,9 @@ ci-function: gating-review
 	$(PYTHON) scripts/gen_pin_order.py --check flow/pin_order.tcl
 	$(PYTHON) scripts/spare_plan.py --check flow/spare_clusters.csv
 	signoff run signoff/txlc.toml --only lock,design,bench,mutants,coverage --out build/ci/function -j 6
+	$(MAKE) --no-print-directory eco-src
+	XCHECK_DESIGN=build/eco/design.json XCHECK_OUT=build/eco/xcheck sh tests/run_xcheck.sh
+	signoff run signoff/txlc_eco.toml --only lock,design,bench,coverage --out build/ci/eco-function -j 6
 
 # Review bench of the clock gating. It reads the gated clocks inside the
 # design, so it runs on the RTL alone and not under signoff.
@@ -246,9 +339,9 @@ spare-map:
 		synth -top $(SPARE_TOP) -flatten; abc -liberty spare_kinds.lib -D 941; opt_clean -purge; write_verilog -noattr mapped.v"
 	$(PYTHON) scripts/spare_fit.py $(SPARES)/mapped.v
 
-# Power of the last sign-off run, split by group, unit and macro
+# Power of release 1.6's last sign-off run, split by group, unit and macro
 power-report:
-	$(PYTHON) scripts/power_breakdown.py build/signoff/txlc $(RESULTS)/6_final.v \
+	$(PYTHON) scripts/power_breakdown.py build/signoff/txlc-eco $(ECO_RESULTS)/6_final.v \
 		--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Own power estimate per mode from a gate-level run of the final netlist:
@@ -261,13 +354,14 @@ mode-power: $(WORK)/final.stamp
 # write_timing_model builds clock-to-output from the late paths only.
 # VIEW_RESULTS can name a copy of a final database, which is then used as it is
 # and never rebuilt.
-VIEW_RESULTS ?= $(RESULTS)
+# The views are release 1.6's, the ECO's.
+VIEW_RESULTS ?= $(ECO_RESULTS)
 VIEWS ?= $(CURDIR)/build/views
 
 # The LEF and pin order must equal release 1.2's, whose hashes
 # flow/frozen_views.sha256 holds (written by sha256sum in that release's view
 # folder), so the top keeps its abstract and pin placement.
-views: $(WORK)/final.stamp
+views: $(ECO_WORK)/final.stamp
 	$(MAKE) --no-print-directory view-set
 	cd $(VIEWS) && sha256sum --check --strict $(CURDIR)/flow/frozen_views.sha256
 	@echo "views: LEF and pin order equal release 1.2's"

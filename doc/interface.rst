@@ -162,6 +162,12 @@ adaptation.
 ``STATUS.CLIP`` is new in release 1.2. In release 1.1, bit 4 reads as zero
 and ignores writes, like the other unlisted bits.
 
+Releases 1.0 to 1.5 also set ``STATUS.OVERFLOW`` when the core performs a
+write that clears ``CTRL.ENABLE`` in the cycle in which an estimate
+arrives at a queue of two, whether or not a receive sample takes from the
+queue in that cycle. From release 1.6 a clear of ``CTRL.ENABLE`` never
+sets it.
+
 When requests meet
 ------------------
 
@@ -190,6 +196,8 @@ stream traffic on one register or memory.
                                                 record waits to start. Write it before ``ENABLE``.
    ``CTRL.ENABLE`` cleared and set              The queue is emptied and pairing starts again as after reset. A
                                                 write that leaves ``ENABLE`` at 1 restarts nothing.
+   ``CTRL.ENABLE`` cleared as an estimate       The queue is emptied and ``STATUS.OVERFLOW`` is not set (from
+   arrives at a queue of two                    release 1.6).
    Capture write against a register read        The capture write goes first and the read follows one cycle later,
                                                 returning the word as written.
    ``CAPTURE.START`` during a capture           The capture starts again from sample 0. The old record's last

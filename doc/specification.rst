@@ -11,8 +11,10 @@ estimate is subtracted from the aligned receive sample. The chip carries
 eight copies of the block, one per receive path.
 
 The block is one flat level, top module ``txlc``, hardened on ASAP7 at
-1.0625 GHz. It holds about 52,000 placed cells and five SRAM macros. Its
-sign-off configuration is ``signoff/txlc.toml``.
+1.0625 GHz. It holds about 52,000 placed cells and five SRAM macros.
+Release 1.6 is a metal-only change of release 1.5's layout (section Spare
+cells). Its sign-off configuration is ``signoff/txlc_eco.toml``, and
+``signoff/txlc.toml`` signs off the release 1.5 layout that it starts from.
 
 Overview
 --------
@@ -48,8 +50,13 @@ Release 1.2 added ``STATUS.CLIP`` after hand-off, as an ECO on release
 holds that change, so the sources build release 1.2's function. Release
 1.3 adds the clock gating of section Clock gating and is laid out again
 from its RTL on the same outline, pins and pin order, so its LEF and pin
-order file are byte-equal to release 1.2's. The README's release table
-says how to rebuild each earlier release from its commit.
+order file are byte-equal to release 1.2's, and so are those of releases
+1.4 and 1.5, laid out the same way. Release 1.6 qualifies
+``STATUS.OVERFLOW`` with ``CTRL.ENABLE`` as a metal-only ECO on release
+1.5's routed block with two of its spare cells. ``rtl/`` holds release
+1.5's RTL, and ``eco/overflow.patch`` the change, which ``make eco-src``
+applies to a copy. The README's release table says how to rebuild each
+earlier release from its commit.
 
 The outline is frozen with the RTL: the die is 344.52 x 89.37 um
 (30,789.8 um\ :sup:`2`, run R3) and must stay within 30,800 um\ :sup:`2`.
@@ -770,13 +777,23 @@ repairs, because a new buffer is a base-layer change. Skew and timing are
 measured and judged by sign-off. ``scripts/check_spares.py --used FILE``
 then holds every spare that the change did not use to the rules above,
 and sign-off judges the result with ``[frozen]`` keeping ``base_layers``,
-``pins``, ``pin_order`` and ``outline``, and ``except`` for the spares
-that were connected.
+``clock_tree``, ``ports``, ``pins``, ``pin_order`` and ``outline``.
 
 A metal-only change cannot add a cell beyond the spares, resize a cell or
 change a threshold flavour, repair hold with new delay cells, or add more
 flip-flops than the nearby clusters hold, one each. A change that needs any
 of these is a base-layer change.
+
+Release 1.6 is such a change, of two gates written straight into
+``eco/overflow_eco.tcl`` rather than mapped. It qualifies the overflow
+term with ``CTRL.ENABLE`` through a spare ``INVx2`` of cluster
+``spare_c17`` on the enable register's output and a spare ``AND2x2`` of
+the same cluster ahead of the gate that loads ``STATUS.OVERFLOW``. The
+script finds both nets by query on release 1.5's database, connects the
+spares, routes the five nets that they touch and holds the spares again.
+The other 1,878 spares stay tied and unloaded. ``spare_c17`` keeps nine
+``INVx2`` and five ``AND2x2``, so the four clusters nearest any flip-flop
+still hold the clip flag's 38 and 22.
 
 Power grid
 ----------

@@ -90,3 +90,22 @@ sources.VSS = [
   ["M7", 4.86, 64.8], ["M7", 15.66, 64.8], ["M7", 26.46, 64.8], ["M7", 37.26, 64.8], ["M7", 48.06, 64.8], ["M7", 58.86, 64.8], ["M7", 69.66, 64.8], ["M7", 80.46, 64.8], ["M7", 91.26, 64.8], ["M7", 102.06, 64.8], ["M7", 112.86, 64.8], ["M7", 123.66, 64.8], ["M7", 134.46, 64.8], ["M7", 145.26, 64.8], ["M7", 156.06, 64.8], ["M7", 166.86, 64.8], ["M7", 177.66, 64.8], ["M7", 188.46, 64.8], ["M7", 199.26, 64.8], ["M7", 210.06, 64.8], ["M7", 220.86, 64.8], ["M7", 231.66, 64.8], ["M7", 242.46, 64.8], ["M7", 253.26, 64.8], ["M7", 264.06, 64.8], ["M7", 274.86, 64.8], ["M7", 285.66, 64.8], ["M7", 296.46, 64.8], ["M7", 307.26, 64.8], ["M7", 318.06, 64.8], ["M7", 328.86, 64.8], ["M7", 339.66, 64.8],
   ["M7", 4.86, 86.4], ["M7", 15.66, 86.4], ["M7", 26.46, 86.4], ["M7", 37.26, 86.4], ["M7", 48.06, 86.4], ["M7", 58.86, 86.4], ["M7", 69.66, 86.4], ["M7", 80.46, 86.4], ["M7", 91.26, 86.4], ["M7", 102.06, 86.4], ["M7", 112.86, 86.4], ["M7", 123.66, 86.4], ["M7", 134.46, 86.4], ["M7", 145.26, 86.4], ["M7", 156.06, 86.4], ["M7", 166.86, 86.4], ["M7", 177.66, 86.4], ["M7", 188.46, 86.4], ["M7", 199.26, 86.4], ["M7", 210.06, 86.4], ["M7", 220.86, 86.4], ["M7", 231.66, 86.4], ["M7", 242.46, 86.4], ["M7", 253.26, 86.4], ["M7", 264.06, 86.4], ["M7", 274.86, 86.4], ["M7", 285.66, 86.4], ["M7", 296.46, 86.4], ["M7", 307.26, 86.4], ["M7", 318.06, 86.4], ["M7", 328.86, 86.4], ["M7", 339.66, 86.4],
 ]
+
+# Release 1.3's own target: power on the workload, against release 1.2's
+# 49.2 mW with every SRAM clocked in every cycle
+[[goal]]
+figure = "power_mw"
+max = 40.0
+
+# Clock gating bench: history line, pruning table, ring and capture memories
+[[extra_bench]]
+top = "txlc_gating_tb"
+files = ["tests/txlc_gating_tb.sv"]
+plusargs = ["+test=gated_history", "+test=gated_ring", "+test=gated_capture"]
+
+# Clock edge bench: gated clocks and chip enables in every cycle, through
+# probes bound to the clock gate and SRAM cell types
+[[extra_bench]]
+top = "txlc_clock_edges_tb"
+files = ["tests/txlc_clock_edges_tb.sv"]
+plusargs = ["+test=stream", "+test=resets", "+test=capture"]

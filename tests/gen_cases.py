@@ -41,6 +41,12 @@ STORE_LAST = 8
 RACE_OFFSETS = range(3, 12)
 RACE_SHIFTS = 6
 
+# Window of the CTRL write that clears ENABLE, the cycles from an
+# estimate's arrival at a full queue to that window, and the passes over them
+CLEAR_WINDOW = 146
+CLEAR_OFFSETS = range(-8, 10)
+CLEAR_PASSES = 4
+
 # rx flags, with the probe latency in bits 15:8 and in bits 23:16 the
 # number of the write in traffic whose old or new value the residual shows
 OPTIONAL = 1 << 0
@@ -1785,6 +1791,59 @@ def case_capture_align(lanes):
     return case
 
 
+def case_enable_clear(lanes):
+    case = Case("enable_clear", 13, lanes)
+    start_run(case)
+    case.write(m.ADDR_ALIGN, 14 << 16)
+    case.write(m.ADDR_CTRL, 1)
+    trials = []
+    taken = 0
+
+    # Carriers every 9 cycles, each receive sample 40 cycles after its
+    # carrier.  With G = 14, pairing starts at receive index 3 with the
+    # estimates of samples 3 and 4 queued, and from then on each receive
+    # sample takes from a full queue in the pin cycle from which the
+    # estimate two samples later can be used.  The clear of ENABLE is
+    # stepped across the arrival of estimate 12, and STATUS must then read
+    # zero, OVERFLOW included.
+    #
+    # The window stays put and the traffic moves instead.  Each trial
+    # starts on the reg_clk edge that ends the accesses before it, so the
+    # clear is performed in about the same cycle of every trial, and 18
+    # offsets put two arrivals on that cycle in each pass.
+    for number in range(CLEAR_PASSES * len(CLEAR_OFFSETS)):
+        offset = CLEAR_OFFSETS[number % len(CLEAR_OFFSETS)]
+        case.phase()
+        first = CLEAR_WINDOW - offset - m.ESTIMATE_LATENCY - 9 * 12
+        carriers = [first + 9 * k for k in range(20)]
+        for cycle in carriers:
+            case.car(cycle, case.sample(), case.sample())
+        items = [case.rx(cycle + 40, case.sample(20000), index=k) for k, cycle in enumerate(carriers)]
+        case.write(m.ADDR_CTRL, 0, window=CLEAR_WINDOW, flags=ALT_OK)
+        case.phase(idle=24)
+        case.read(m.ADDR_STATUS).want = 0
+        case.write(m.ADDR_STATUS, m.OVERFLOW)
+        case.write(m.ADDR_CTRL, 1)
+        trials.append((items, taken))
+        taken += len(carriers)
+
+    # Check that every receive sample from index 3 to the window takes its
+    # own estimate, so that the queue is full at each arrival
+    def check():
+        for items, offset in trials:
+            for rx in items:
+                if rx.index < 3 and rx.number is not None:
+                    raise ValueError("enable_clear: receive index %d paired before the start" % rx.index)
+                if rx.index >= 3 and rx.cycle < CLEAR_WINDOW and (rx.number is None
+                                                                   or rx.source != offset + rx.index):
+                    raise ValueError("enable_clear: receive index %d did not take its own estimate"
+                                     % rx.index)
+        print("gen_cases: enable_clear: %d clears of ENABLE, windows %d to %d cycles from an arrival"
+              % (len(trials), CLEAR_OFFSETS[0], CLEAR_OFFSETS[-1]))
+    case.checks = [check]
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lanes", type=int, default=m.LANES)
@@ -1793,7 +1852,7 @@ def main():
     arguments = parser.parse_args()
     builders = [case_workload, case_cadence, case_ring, case_sets, case_saturation, case_status,
                 case_latency, case_capture, case_core_reset, case_reg_reset, case_late_rx,
-                case_capture_align]
+                case_capture_align, case_enable_clear]
     for builder in builders:
         name = builder.__name__[len("case_"):]
         if arguments.only and name not in arguments.only:
