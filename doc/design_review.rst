@@ -83,6 +83,18 @@ sign-off run on release 1.4's final database with the spares passed
 ``structure``, ``equiv``, ``rtl``, ``crossings``, ``constrained`` and
 ``clocks`` with no setting for them.
 
+DR52 was found after release 1.5 by a directed run against the
+interface, and DR53 to DR59 come from the review of release 1.6's change:
+the patch, the case and its probe, the ECO script on release 1.5's
+database, the Makefile and configuration that build and sign it off, and
+the changed documents. The review simulated the canceller alone on both
+RTLs, queried the ECO's database, and ran the case and the four-state
+check on the patched RTL. It found the mend complete: with ``CTRL.ENABLE``
+low, the overflow term was the only flag that read the queue's third
+entry without it, and ``pop``, ``underrun``, ``clip``, ``use_estimate``
+and ``push`` all hold it. Equivalence, timing, DRC and LVS of the ECO were
+left to sign-off.
+
 .. list-table:: Findings
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -347,3 +359,43 @@ sign-off run on release 1.4's final database with the spares passed
      - minor
      - The section Clock tree gives the designed root, and the run record *Spare cells and the clock root: development run T22* compares the path from the pin to the centre buffer in R21 and release 1.5.
      - sign-off ``clocks`` (clock pin slew at TT) and ``scripts/check_clock.tcl`` on the release run
+   * - DR52
+     - Pairing runs with every receive sample taking from a queue of two as the next estimate arrives, and the core performs a write that clears ``CTRL.ENABLE`` in such a cycle. The queue holds its third entry for one more cycle while it is emptied, and ``STATUS.OVERFLOW`` is set, which firmware would read as a wrong ``D`` or ``G``.
+     - serious
+     - The overflow term holds ``CTRL.ENABLE`` (``eco/overflow.patch``), made in metal on release 1.5 with a spare ``INVx2`` and ``AND2x2`` (``eco/overflow_eco.tcl``).
+     - ``+test=enable_clear`` with its probe, an extra bench of ``signoff/txlc_eco.toml``; it fails on release 1.5's RTL
+   * - DR53
+     - The ECO cleared dont_touch on the two spares to connect them and left it cleared, so ``scripts/check_spares.py --used`` failed its placed item on the ECO's database.
+     - serious
+     - The script sets dont_touch again on the used spares and on the tie net that they left, after the route.
+     - ``scripts/check_spares.py --used`` in ``make signoff``
+   * - DR54
+     - The case met the race cycle in 4 of its 36 clears and the probe's floor was 4, while one clear in 36 was performed a cycle late. Such a slip in a meeting trial would fail correct RTL.
+     - minor
+     - The case makes four passes (72 clears, eight meetings) against the same floor.
+     - the probe's count in ``+test=enable_clear``
+   * - DR55
+     - On release 1.5 the clear sets ``OVERFLOW`` also when no receive sample takes from the queue in the estimate's cycle, which the interface's note left out, and the table of meeting requests had no row for the race.
+     - minor
+     - The interface's note covers both, and the table has the row.
+     - review only; the case holds a receive sample in every meeting (see the README)
+   * - DR56
+     - The ECO script took the enable register's ``QN`` as ``CTRL.ENABLE`` inverted without checking, and nothing bounded the new wires, so on another database an inverted register or a far spare would pass until equivalence or timing.
+     - minor
+     - The script stops unless ``QN`` meets the unqualified overflow term at the queue's clear gate, and unless every new wire is under 60 um centre to centre.
+     - ``eco/overflow_eco.tcl`` log of the release run
+   * - DR57
+     - The patch stage's hash left out the pinned thread count and the corners, which decide the detailed route, so a change of either would not rerun it.
+     - minor
+     - Both are hashed.
+     - ``Makefile``, stage ``patch``
+   * - DR58
+     - The test change went into ``tests/gen_cases.py`` in place, while the ECO's RTL change is a patch applied to a copy.
+     - minor
+     - None. The locked bench reads its cases from ``tests/cases/``, so the new case file must stand there. Every case file of release 1.5 regenerates byte for byte, and release 1.5's configuration does not run the new one.
+     - ``python3 tests/gen_cases.py`` and ``git status``
+   * - DR59
+     - The specification's opening named only ``signoff/txlc.toml`` and its release paragraph ended at release 1.3.
+     - minor
+     - Both name release 1.6 and the configuration that signs it off.
+     - review only
