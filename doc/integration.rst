@@ -70,12 +70,30 @@ every arc.
    ==================================================  ===============================================================
 
 Releases 1.3 to 1.5 were each laid out again from their RTL on release
-1.2's outline, pins and pin order, and ``make views`` checks that their
-``txlc.lef`` and ``txlc_pins.csv`` are byte-equal to release 1.2's (and
-so to 1.1's). A top that holds release 1.2, 1.3 or 1.4 keeps its
-floorplan, LEF and pin placement, and takes release 1.5's Liberty pairs,
-netlist, SPEF and GDS. The function at the ports and registers is release
-1.2's.
+1.2's outline, pins and pin order, and release 1.6 is release 1.5's
+layout with a change in metal alone. ``make views`` checks that the
+``txlc.lef`` and ``txlc_pins.csv`` of each are byte-equal to release
+1.2's (and so to 1.1's). A top that holds release 1.2 or later keeps its
+floorplan, LEF and pin placement, and takes release 1.6's Liberty pairs,
+netlist, SPEF, GDS and stand-alone SDC. The function at the ports and
+registers is release 1.2's, except that from release 1.6 a clear of
+``CTRL.ENABLE`` never sets ``STATUS.OVERFLOW`` (interface, Status bits).
+
+What a top updates from release 1.5 to release 1.6:
+
+- The GDS, whose base layers, cells and fill are release 1.5's. Only
+  metal and vias change, on five nets around two spare cells of cluster
+  ``spare_c17``, which now form part of the logic.
+- The netlist, in which ``spare_c17_invx2_0`` and ``spare_c17_and2x2_5``
+  are connected, and the SPEF.
+- The Liberty pairs and the stand-alone SDC. The block's clock tree is
+  unchanged, but the extracted parasitics move the models' arcs by up to
+  0.64 ps at SS and 0.43 ps at FF. The port budgets of the functional SS
+  constraints count from another register nearest the mean ``core_clk``
+  arrival, whose late arrival is 1.8 ps earlier and early arrival 1.8 ps
+  later (run E20 against release 1.5's database, views of both).
+- The 1,878 spares that are left stay tied and unloaded, and a top's LVS
+  and equivalence check must accept them as before.
 
 What a top updates from release 1.4 to release 1.5:
 

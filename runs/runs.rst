@@ -501,10 +501,50 @@ timing figures are estimates.
      - 0 router, 0 judged
      - 7,174
      - 56,976
+   * - R23
+     - 5a68b43
+     - release 1.5 rebuilt: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, SIGNOFF PASS, 9 own scripts passing, figures equal to R22's record; the start of the ECO (``eco_overflow.rst``)
+     - +20.0
+     - 0
+     - +13.2 ps at FF
+     - 0 (12.18%)
+     - 0 router, 0 judged
+     - 7,174
+     - 56,976
+   * - E19
+     - working tree
+     - release 1.6's ECO on R23: two spares connected, 5 nets rerouted, 0 markers; sign-off failed ``design`` (13 bench runs) and ``record`` (no row yet), and ``scripts/check_spares.py --used`` failed on the used spares without dont_touch (``eco_overflow.rst``)
+     - +20.0
+     - 0
+     - +13.2 ps at FF
+     - 0 (12.21%)
+     - 0 router, 0 judged
+     - 7,174
+     - 56,976
+   * - E20
+     - working tree
+     - the ECO as released: same route as E19, spare check passing, ``design``, ``bench``, ``coverage``, ``frozen`` and ``equiv`` passing, probe counting 8 race cycles, views 172 of 172
+     - +20.0
+     - 0
+     - +13.2 ps at FF
+     - 0 (12.21%)
+     - 0 router, 0 judged
+     - 7,174
+     - 56,976
+   * - R24
+     - c51b4d9
+     - release run of 1.6: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, release 1.5 rebuilt (its final database byte-equal to R23's) and the ECO made on it (its routed database byte-equal to E20's); SIGNOFF PASS for both configurations, 18 own scripts passing (``eco_overflow.rst``)
+     - +20.0
+     - 0
+     - +13.2 ps at FF
+     - 0 (12.21%)
+     - 0 router, 0 judged
+     - 7,174
+     - 56,976
 
 Runs marked "working tree" used RTL and scripts between two commits, while
 the RTL and flow were still being written; P3 is the first run of committed
-files. Records: ``final_r22.rst`` (R22 and its five stopped attempts, release 1.5), ``spares.rst`` (T22, spare cells and the clock root), ``clock_edges.rst`` (the clock edge bench and its mutant draws), ``final_r21.rst`` (R21, release 1.4), ``grt_check.rst`` (T21's first pass and the global-route check on R17), ``select_net.rst`` (R17's select net), ``shift_timing.rst`` (T21's second pass, shift timing of the gated chains), ``final_r17.rst`` (R17, release 1.3, E17, E18, R20), ``gating_runs.rst`` (D1 to D4, C1 to C3, release 1.3's layout), ``routed_hold.rst`` (E12, E13), ``leakage.rst`` (E14 to E16), ``power.rst`` (power breakdowns), ``mutants_gating.rst``, ``final_r15.rst`` (R15, release 1.2), ``eco_clip.rst`` (E8 to E11, release 1.2's ECO), ``final_r14.rst`` (R14, release 1.1), ``final_r10.rst`` (R10, release 1.0), ``clock_trunk.rst`` (T1 to T12, R5 to R9, T16, T20, R11 to R13), ``routed_repair.rst`` (E2 to E7), ``lane_zones.rst`` (T6, T13 to T15, T17 to T19),
+files. Records: ``eco_overflow.rst`` (R23, E19, E20 and R24, release 1.6's ECO), ``final_r22.rst`` (R22 and its five stopped attempts, release 1.5), ``spares.rst`` (T22, spare cells and the clock root), ``clock_edges.rst`` (the clock edge bench and its mutant draws), ``final_r21.rst`` (R21, release 1.4), ``grt_check.rst`` (T21's first pass and the global-route check on R17), ``select_net.rst`` (R17's select net), ``shift_timing.rst`` (T21's second pass, shift timing of the gated chains), ``final_r17.rst`` (R17, release 1.3, E17, E18, R20), ``gating_runs.rst`` (D1 to D4, C1 to C3, release 1.3's layout), ``routed_hold.rst`` (E12, E13), ``leakage.rst`` (E14 to E16), ``power.rst`` (power breakdowns), ``mutants_gating.rst``, ``final_r15.rst`` (R15, release 1.2), ``eco_clip.rst`` (E8 to E11, release 1.2's ECO), ``final_r14.rst`` (R14, release 1.1), ``final_r10.rst`` (R10, release 1.0), ``clock_trunk.rst`` (T1 to T12, R5 to R9, T16, T20, R11 to R13), ``routed_repair.rst`` (E2 to E7), ``lane_zones.rst`` (T6, T13 to T15, T17 to T19),
 ``views.rst``, ``mutant_draws.rst``, ``final_r3.rst`` (R3 and R4), ``clock_fixes.rst`` (B1 to B4 and E1),
 ``final_r2.rst`` (R2), ``clock_route.rst`` (R1), ``synthesis.rst`` (S1, S2, recipe and lane count) and
 ``placement.rst`` (P1 to P3). Cell counts and areas leave out the macros, taps and fill.

@@ -8,7 +8,7 @@ on four multiplier lanes (32 kernel terms), which it subtracts from the
 aligned receive stream. The block is hardened flat on ASAP7 at 1.0625 GHz
 with five SRAM macros, and the chip carries eight copies of it.
 
-![Routed TXLC, release 1.5 (run R22)](runs/routed.png)
+![Routed TXLC, release 1.5 (run R22), whose cells release 1.6 keeps in place](runs/routed.png)
 
 ![Spare clusters (red) and flip-flops (blue), release 1.5 (run R22)](runs/spares.png)
 
@@ -22,73 +22,91 @@ with five SRAM macros, and the chip carries eight copies of it.
 | 1.3 | c9f7dd6 | R17 | **not signed off** (`electrical` failed on 34 loads of one select net, 8 of 172 view checks failed): clock gating of the five SRAMs, the history line and the pruning table, leakage recovery on the routed block; laid out again from the RTL on release 1.2's outline, pins and pin order |
 | 1.4 | bde1a6d | R21 | every clock gate's test enable on `scan_en` (DR35), the capture's read select as twelve one-hot flip-flops, a fanout limit of 64, long wires split at placement, a global-route slew check that stops the flow, far clock leaf drivers moved to their flip-flops, and the shift SDC holding `scan_en` at the scan flip-flops' `SE` pins; laid out again from the RTL on release 1.2's outline, pins and pin order |
 | 1.5 | 5a68b43 | R22 | 1,880 spare cells in 40 clusters for a metal-only ECO, the clock root built by the trunk script, the scan enable tree and the weak drivers' long wires repaired with margin, a fanout limit of 48 at placement, and the clock edge bench; laid out again from release 1.4's RTL on release 1.2's outline, pins and pin order |
+| 1.6 | c51b4d9 | R24 | `STATUS.OVERFLOW` no longer set by a clear of `CTRL.ENABLE` as an estimate arrives at a queue of two (DR52); made as a metal-only ECO on release 1.5's routed block with two of its spare cells, every base layer, pin and the clock tree unchanged |
 
-Release 1.5's function at the ports and registers is release 1.2's, its
-RTL is release 1.4's, and `tb/` and `tests/cases/` are the locked bench.
-Its LEF and pin order file are byte-equal to release 1.2's, so a top takes
-new Liberty, netlist, SPEF, GDS and stand-alone SDC only. The integration notes
-(doc/integration.rst) give what a top updates from release 1.4.
+Release 1.6 is release 1.5's routed block with a change in metal alone.
+`rtl/` and the flow still build release 1.5, and `eco/overflow.patch` is
+the RTL change, which `make eco-src` applies to a copy in `build/eco/src`.
+`eco/overflow_eco.tcl` makes the change on release 1.5's final database.
+`make signoff` builds and signs off release 1.5 (`signoff/txlc.toml`) and
+then the ECO (`signoff/txlc_eco.toml`), whose `[frozen]` table keeps the
+base layers, the clock tree, the ports, pins, pin order and outline. The
+new bench case `+test=enable_clear` runs on the locked bench as an extra
+bench of release 1.6 only, with a probe that counts the race cycles it
+meets. Release 1.6's LEF and pin order file are byte-equal to release
+1.2's, so a top takes a new netlist, SPEF and GDS, and the Liberty pairs
+and stand-alone SDC as `make views` writes them. The integration notes
+(doc/integration.rst) give what a top updates from release 1.5.
 
-The commits after 5a68b43 hold documents, run records and a fix of `make
-power-report` for the spare flip-flops. Neither the flow nor `make signoff`
-reads any of them, so their checkout builds R22's database.
+The commits after c51b4d9 hold documents, run records, the CI
+script's install of `patch` and `eco/eco_paths.tcl`, the report of the
+paths through the spares. Neither the flow nor `make signoff` reads any
+of them, so their checkout builds R24's databases.
 
 ## Targets and results
 
-Release 1.5 is commit 5a68b43. Its release run R22 (runs/final_r22.rst),
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty
-build folder on 8 threads, gave:
+Release 1.6 is commit c51b4d9. Its release run R24
+(runs/eco_overflow.rst), `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout with an empty build folder on 8 threads, rebuilt release 1.5
+and made the ECO on it, and gave:
 
 ```
 SIGNOFF PASS txlc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-signoff: 0 of 9 failed
+SIGNOFF PASS txlc-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+signoff: 0 of 18 failed
 ```
 
 `signoff run --release` in the same checkout, with the locked limits and
 the record just written, gave `SIGNOFF PASS txlc: 29 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults`, and `make views`
-passed 172 of 172 view checks with the LEF and pin order equal to release
-1.2's. Release 1.5 is signed off.
+applicable: frozen, antenna, rebuilt, levels, faults` and `SIGNOFF PASS
+txlc-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`,
+and `make views` passed 172 of 172 view checks on release 1.6 with the LEF
+and pin order equal to release 1.2's. Release 1.6 is signed off.
 
-Every figure in the release 1.5 column comes from run R22 at commit
-5a68b43, and every figure in the release 1.4 column from run R21 at
-commit bde1a6d. The fakeram macros have only typical timing views, so
+Every figure in the release 1.6 column comes from run R24 at commit
+c51b4d9, and every figure in the release 1.5 column from run R22 at
+commit 5a68b43. The fakeram macros have only typical timing views, so
 every timing, power and drop figure is an estimate.
 
-| Target | Limit | Release 1.5 (R22, 5a68b43) | Release 1.4 (R21, bde1a6d) | Source |
+| Target | Limit | Release 1.6 (R24, c51b4d9) | Release 1.5 (R22, 5a68b43) | Source |
 |---|---|---|---|---|
 | Setup at SS, func | WNS >= 0 | +20.0 ps | +20.0 ps | sign-off |
-| Setup at SS after leakage recovery | >= +20 ps, both modes | +20.0 / +4,679.4 ps (func / shift) | +20.0 / +4,687.9 ps (func / shift) | flow/leakage.tcl |
-| Hold at FF, func and shift | WNS >= 0 | +13.2 ps | +12.6 ps | sign-off |
-| Port budgets, port register skew | in every mode | pass, worst 12.6 ps of skew at `core_clk` port registers | pass, worst 10.4 ps of skew at `core_clk` port registers | sign-off |
-| Global route overflow | none | 0 (12.18%) | 0 (12.09%) | scripts/check_overflow.py |
-| Global-route slew check | no pin over its limit once scaled | pass at SS and FF, after five attempts that it stopped | pass at SS and FF | flow/grt_electrical.tcl |
+| Setup at SS after leakage recovery | >= +20 ps, both modes | not run, as a metal-only change has no leakage stage; sign-off gives +20.0 / +4,679.4 ps | +20.0 / +4,679.4 ps (func / shift) | flow/leakage.tcl |
+| Hold at FF, func and shift | WNS >= 0 | +13.2 ps | +13.2 ps | sign-off |
+| Port budgets, port register skew | in every mode | pass, worst 12.6 ps of skew at `core_clk` port registers | pass, worst 12.6 ps of skew at `core_clk` port registers | sign-off |
+| Global route overflow | none | 0 (12.21%, fresh global route of the ECO's database) | 0 (12.18%) | scripts/check_overflow.py |
+| Global-route slew check | no pin over its limit once scaled | not run (no cell or placement changed; release 1.5's passed) | pass at SS and FF, after five attempts that it stopped | flow/grt_electrical.tcl |
 | Router and DRC markers | none | 0 and 0 | 0 and 0 | sign-off |
-| Slew, capacitance, fanout | Liberty limits, fanout 64 | pass: worst slew 0.286 ns at SS, 0.216 ns at FF; fanout 48 | pass: worst slew 0.315 ns at SS, 0.252 ns at FF; fanout 64 | sign-off |
-| Static IR drop | <= 3% per rail | 0.85% (VDD), 0.84% (VSS) | 0.82% (VSS), 0.75% (VDD) | sign-off |
-| Clock pin slew at TT | <= 60 ps | 40.5 ps | 37.6 ps | sign-off |
-| core_clk insertion at SS / FF | < 300 ps | 281.5 / 184.6 ps | 285.1 / 188.8 ps | scripts/check_clock.tcl |
-| core_clk skew over flip-flops, SS / FF | < 30 ps | 24.2 / 22.9 ps | 24.7 / 22.7 ps | scripts/check_clock.tcl |
-| reg_clk insertion at SS / FF | < 300 ps | 261.1 / 169.3 ps | 255.0 / 166.4 ps | scripts/check_clock.tcl |
-| SRAM clock lead on the flip-flops' median, SS / FF | covers the macros' hold | 61.8 to 91.9 / 39.5 to 52.3 ps | 55.5 to 89.1 / 35.9 to 52.3 ps | scripts/check_clock.tcl |
-| Power on the workload | <= 40.0 mW | 34.2 mW | 33.9 mW | sign-off |
+| Slew, capacitance, fanout | Liberty limits, fanout 64 | pass: worst slew 0.286 ns at SS, 0.216 ns at FF; fanout 48 | pass: worst slew 0.286 ns at SS, 0.216 ns at FF; fanout 48 | sign-off |
+| Static IR drop | <= 3% per rail | 0.85% (VDD), 0.84% (VSS) | 0.85% (VDD), 0.84% (VSS) | sign-off |
+| Clock pin slew at TT | <= 60 ps | 40.5 ps | 40.5 ps | sign-off |
+| core_clk insertion at SS / FF | < 300 ps | 281.5 / 184.6 ps | 281.5 / 184.6 ps | scripts/check_clock.tcl |
+| core_clk skew over flip-flops, SS / FF | < 30 ps | 24.2 / 22.9 ps | 24.2 / 22.9 ps | scripts/check_clock.tcl |
+| reg_clk insertion at SS / FF | < 300 ps | 261.1 / 169.3 ps | 261.1 / 169.3 ps | scripts/check_clock.tcl |
+| SRAM clock lead on the flip-flops' median, SS / FF | covers the macros' hold | 61.8 to 91.9 / 39.5 to 52.3 ps | 61.8 to 91.9 / 39.5 to 52.3 ps | scripts/check_clock.tcl |
+| Power on the workload | <= 40.0 mW | 34.2 mW | 34.2 mW | sign-off |
 | Throughput | <= 8 cycles per residual | 8.000 | 8.000 | bench `+test=workload` |
 | Receive in to residual out | <= 4 cycles | 2 | 2 | bench `+test=latency` |
 | Carrier in to estimate, D = 0 | <= 24 cycles | 22 | 22 | bench `+test=latency` |
-| Placed cells | about 52,000 (within 10%) | 56,976 | 54,953 | scripts/check_cells.py |
-| Spare cells | as planned, tied, unloaded, in place | 1,880 in 40 clusters: pass | none | scripts/check_spares.py |
+| Placed cells | about 52,000 (within 10%) | 56,976 | 56,976 | scripts/check_cells.py |
+| ECO: cells added, removed, moved, resized | 0 (metal only) | 0, 0, 0, 0 | | sign-off `frozen` |
+| ECO: base layers, clock tree, ports, pins, pin order, outline | unchanged | unchanged | | sign-off `frozen` |
+| ECO: nets rerouted | at most 8 | 5 (the enable register's output, the overflow term, two new nets, one tie net); 491 of 491 clock nets unchanged | | sign-off `frozen`, scripts/compare_wires.tcl |
+| Spare cells | as planned, tied, unloaded, in place | 1,880 in 40 clusters, 2 used: pass | 1,880 in 40 clusters: pass | scripts/check_spares.py |
 | Die area | <= 30,800 um2 | 30,789.8 um2 | 30,789.8 um2 | sign-off |
 | Aspect ratio | 4:1 | 4.000 | 4.000 | sign-off |
-| Starting utilization | 46% | 45.1% (outline frozen at RTL freeze) | 44.7% | scripts/check_floorplan.py |
-| SLVT share | <= 35% of cells | 5.5% | 3.4% | scripts/check_vt_share.py |
+| Starting utilization | 46% | 45.1% (outline frozen at RTL freeze) | 45.1% (outline frozen at RTL freeze) | scripts/check_floorplan.py |
+| SLVT share | <= 35% of cells | 5.5% | 5.5% | scripts/check_vt_share.py |
 | Scan chains | eight, equal within one flip-flop | 605, 605 and six of 604 (4,834 flip-flops) | 605, 605 and six of 604 (4,834 flip-flops) | scripts/scan_shift.py |
-| LEF and pin order | equal to release 1.2's | equal, byte for byte | equal | make views |
+| LEF and pin order | equal to release 1.2's | equal, byte for byte | equal, byte for byte | make views |
 | Hand-off view checks | all pass | 172 of 172 | 172 of 172 | scripts/check_views.py |
 
 ## Spare cells
 
-Release 1.5 holds 1,880 spare cells for the next release's metal-only
-change (specification, section Spare cells). They are 40 identical
+Release 1.5 holds 1,880 spare cells for a later metal-only change
+(specification, section Spare cells). Release 1.6 uses two of them,
+`spare_c17_invx2_0` and `spare_c17_and2x2_5`, and the other 1,878 stay
+tied and unloaded. They are 40 identical
 clusters of 47 cells, all LVT and named `spare_cNN_KIND_I`, fixed and
 dont_touch, every input tied low through the cluster's four `TIELOx1` and
 every output open. The mix is release 1.2's clip flag logic mapped onto
@@ -127,6 +145,9 @@ leaf, and only those of the 12 clusters near the register port lie within
 
 Every figure comes from `scripts/check_spares.py` on R22's final database,
 which also found every spare on its master and place, tied and unloaded.
+On R24's ECO database the same script, given the two used spares, finds
+every other spare tied and unloaded and the clip-size stock within 60 um
+of every flip-flop still whole.
 The spares take part in every figure of the targets table, the placed
 cells, area, power and leakage included.
 
@@ -156,74 +177,82 @@ is combinational logic: placement's stronger repairs (733 buffers for the
 wire split and the fanout limit of 48 against 644, and 147 fanout buffers
 raised to `BUFx6f`). The spares add no switching power, as every input is
 tied, and their leakage is in the leakage row. `make mode-power` was not
-run on R22.
+run on R22. Release 1.6 (R24) gives 34.19 mW, and `make power-report`
+gives the same breakdown by group as release 1.5's to the digits shown.
 
 ## Status
 
-Release 1.5 is signed off. The work of the release, with its records:
+Release 1.6 is signed off. The work of the release, with its records:
 
-- Spare cells (specification, section Spare cells; runs/spares.rst). The
-  plan was sized from release 1.2's clip flag, run once in development
-  run T22 with 35 cells a cluster, and reviewed before the release
-  (DR40 to DR51 in doc/design_review.rst). The review showed that no
-  flip-flop then had a clip-size change within reach, and that the floor
-  plan and scan checks failed on spares or told them by their names. The
-  clusters now hold 47 cells, the checks tell an unused spare by its tied
-  clock, `scripts/check_spares.py` checks the spares on the final database
-  and in CI on the global placement, and `make spare-map` fits a change
-  against the stock. The check fails on release 1.4's database, which
-  holds none, and on a spare connected, moved, swapped, unfixed or removed
-  by hand (`tests/spare_faults.tcl`).
-- The clock root. `flow/clock_trunk.tcl` places the `BUFx12f` between
-  the `core_clk` pin and the centre buffer itself, and the tree builder's
-  wire repair no longer puts one on the trunk. runs/spares.rst compares
-  the path from the pin to the centre buffer with R21's `wire6003`.
-- The gate survivors. `tests/txlc_clock_edges_tb.sv` checks each memory's
-  clock and chip enable and each gated register's clock in every cycle,
-  through probes bound to the clock gate and SRAM cell types, and catches
-  all six survivors of release 1.4's draws (runs/clock_edges.rst). In the
-  five draws it leaves one survivor, bit 10 of the clip subtraction, which
-  changes no output and which the proof left undecided.
-- The release run took six attempts. The first five stopped at the
-  global-route slew check on drivers that passed placement's repair and
-  came out slower on the global route. The scan enable tree and placement
-  now repair with margin, the nets of x1 drivers are split at 45 um,
-  placement repairs to a fanout of 48, and nets of more than 32 loads are
-  driven by a `BUFx6f` at least (runs/final_r22.rst).
+- The mend (DR52). The overflow term of the canceller holds
+  `CTRL.ENABLE`, as the interface's status table and the specification's
+  Receive pairing section already required (`eco/overflow.patch`). No
+  other flag reads the queue's third entry without it. The case
+  `+test=enable_clear` fails on release 1.5's RTL with eight wrong STATUS
+  reads and passes on release 1.6's, and its probe fails the run unless
+  the clears meet the race cycle at least four times (it counts eight).
+- The ECO (runs/eco_overflow.rst). Two spares of `spare_c17`, an `INVx2`
+  and an `AND2x2`, qualify the term ahead of the sticky bit's input gate.
+  Five nets were rerouted with every other wire held, and sign-off's
+  `frozen` finds no cell added, removed, moved or resized, and every base
+  layer, the clock tree, ports, pins, pin order and outline as they were.
+  Equivalence proves the ECO's netlist equal to the patched RTL's
+  synthesis.
+- The review of the change (DR53 to DR59). The ECO left the used spares
+  without dont_touch, which the spare check caught, the probe's floor
+  first had no margin, and the script took the enable polarity and the
+  wire lengths on trust. All three are fixed, and the script's guards were
+  seen to fail on bad inputs.
+- The documents state what release 1.5 does where they left it open or
+  said otherwise: the capture's first pair, the old value that a write
+  returns, the receive stream's spacing and continuity, sticky bit timing,
+  the core reset's effect on residuals and capture records, a restarted
+  capture's last word, and when `ALIGN.GAP` is read.
 
 Open items and known weaknesses:
 
 - `tb/pending` lists no open item.
+- `rtl/` holds release 1.5's RTL, and release 1.6's RTL exists only as
+  `rtl/` with `eco/overflow.patch` applied. A later layout from the RTL
+  must fold the patch in first.
+- The case runs as an extra bench, because the locked bench's twelve
+  runs are taken. Sign-off's `bench` and `gatesim` checks and
+  `--release` do not run an extra bench, so it runs in the `coverage`
+  check (in CI too) and the `mutants` check, on the RTL alone, and never
+  on a netlist.
+  Equivalence and the `rtl` check cover the netlist.
+- The case meets the race only with a receive sample taking from the
+  queue in the arrival cycle. Release 1.5 also flags a clear against a
+  queue of two with no receive sample in that cycle, which only the
+  review's unit simulation of the canceller showed (DR55).
+- The case's meetings rest on the bench's register timing: the clear is
+  performed in the same cycle of almost every trial. The probe fails the
+  run if a change to that timing leaves fewer than four meetings.
+- `tests/gen_cases.py` gained the new case in place, not through the
+  patch, because the locked bench reads its cases from `tests/cases/`.
+  Every case of release 1.5 regenerates byte for byte (DR58).
+- LANES = 6 was run only on scratch copies of the RTL with the default
+  changed, since sign-off runs the RTL's default of 4.
 - The global-route check's ratios come from one net of R17, and five of
-  R22's six attempts stopped on it. The repairs that cleared them (a 20%
-  slew margin and a fanout limit of 48 at placement, the nets of x1
-  drivers split at 45 um, a `BUFx6f` at least on nets of more than 32
-  loads, the scan enable tree built with margin) each answer a net that
-  the check found, not a measured ratio.
+  R22's six attempts stopped on it (runs/final_r22.rst).
 - The placed cells stand at 56,976 against the 57,200 that 10% over the
   plan allows, so the block has 224 cells of room for a later
   base-layer change.
-- The capacity of the spares is counted to the cluster centres, and the
-  cells lie up to 2 um from them. The margin of the clip flag's change
-  within 60 um is nil for `NAND2x1` and `OA21x2`. A change that needs
-  more maps again without that kind (`SPARE_WITHOUT`).
-- No metal-only change has been made on these spares. The ECO script,
-  its route of the used spares and their old tie nets, and sign-off's
-  `frozen` on it are for the next release (DR47, DR48).
+- The spares' capacity is counted to the cluster centres, and the cells
+  lie up to 2 um from them. Two of the 1,880 spares are used. The margin
+  of a clip-size change within 60 um is nil for `NAND2x1` and `OA21x2`,
+  and `SPARE_WITHOUT` maps again without a kind that runs short.
 - Of the 40 spare flip-flops, four lie over 30 um from an ungated
   `core_clk` leaf and 28 from an ungated `reg_clk` leaf, which only the 12
   clusters near the register port reach (DR46).
 - The clock edge bench holds the design to the bounds that the
-  specification gives where it names no exact cycle (the ring's and the
-  phase reads' offsets, the capture stores, the pending window), so an
-  offset that moved between runs would pass (runs/clock_edges.rst).
-- Against release 1.4, power is 0.24 mW higher, the SLVT share 5.5%
-  against 3.4%, the static drop 0.85% against 0.82% on the worst rail,
-  `reg_clk` insertion 261.1 / 169.3 ps against 255.0 / 166.4 ps, `core_clk`
-  skew at FF 22.9 ps against 22.7 ps, the clock pin slew at TT 40.5 ps
-  against 37.6 ps, and the capture memories lead the flip-flops by up to
-  91.9 ps at SS against 89.1 ps. Every one of them stays within its limit.
-  The placed cells grew by 2,023, of them 1,880 spares.
+  specification gives where it names no exact cycle, so an offset that
+  moved between runs would pass (runs/clock_edges.rst).
+- Against release 1.4, release 1.5 (and 1.6) has 0.24 mW more power, an
+  SLVT share of 5.5% against 3.4%, a static drop of 0.85% against 0.82%,
+  `reg_clk` insertion of 261.1 / 169.3 ps against 255.0 / 166.4 ps, a
+  clock pin slew at TT of 40.5 ps against 37.6 ps, and a capture memory
+  lead of up to 91.9 ps at SS against 89.1 ps, each within its limit.
 - Nine gates' stuck-at-1 enable changes no state in any mode, so no scan
   pattern observes it (DR39). The clock edge bench sees them in function.
 - Sign-off's equivalence check compares the netlists with `scan_en` at 0
@@ -233,33 +262,33 @@ Open items and known weaknesses:
   utilization against the 46% target.
 - The shift SDC holds `SE` at 1 at every `SDFH` cell, the 40 spare
   flip-flops included, whose `SE` is tied low. OpenSTA warns on each
-  (`STA-1521`) and keeps the tie. A top that reads the stand-alone shift
-  SDC sees the same 40 warnings.
-- `make mode-power` was not run on R22, and its script was not tried on
-  the spare flip-flops, which `make power-report` had to learn to count.
+  (`STA-1521`) and keeps the tie.
+- `make mode-power` was not run on releases 1.5 and 1.6.
 - Review finding DR16 stays open.
 
 The RTL at LANES = 4 was frozen at commit 0cd36d0. Commit 014b5d8
 changed it for DR12 to DR14, release 1.2 added the clip flag, release 1.3
 the clock gates, and release 1.4 the gates' test enable and the one-hot
-capture select. Release 1.5 left it as release 1.4's.
+capture select. Release 1.5 left it as release 1.4's, and release 1.6's
+change is `eco/overflow.patch`.
 
 ## Using the repository
 
 You need the tools of the ASAP7 flow as installed on the build machine:
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD,
-Verilator, Icarus Verilog, KLayout, Python 3, and the `signoff` command,
+Verilator, Icarus Verilog, KLayout, Python 3, GNU patch, and the `signoff` command,
 which is the project's sign-off. Only a SIGNOFF PASS from `signoff` counts
 as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model test, four-state check, the clock gating review bench, spare plan check, bench with mutants and coverage (the gating and clock edge benches included), flow through global placement, early sign-off, floorplan and Vt checks, and the spare clusters inserted on the global placement with the floorplan and spare checks |
+| `make ci` | the test command: model test, four-state check, the clock gating review bench, spare plan check, bench with mutants and coverage (the gating and clock edge benches included), release 1.6's patched RTL with its four-state check, bench and coverage (`+test=enable_clear` included), flow through global placement, early sign-off, floorplan and Vt checks, and the spare clusters inserted on the global placement with the floorplan and spare checks |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `leakage`, `final` | the flow stages, each rerun when the content of its inputs changes; `grt` stops on any pin that the global-route slew check finds over its limit, `eco` balances the clocks on the routed parasitics and repairs what they still miss with every other wire held, `leakage` swaps logic cells to slower flavors where slack allows |
-| `make signoff` | the flow, `signoff run signoff/txlc.toml` and the project's own checks, `scripts/check_spares.py` among them (`SIGNOFF_ARGS=--record` records the figures) |
+| `make eco-src`, `eco-synth`, `eco-patch`, `eco-grt`, `eco-final` | release 1.6: the patched RTL in `build/eco/src`, its synthesis (the equivalence reference), the ECO on release 1.5's final database (`eco/overflow_eco.tcl`, 8 threads whatever `THREADS` says), a fresh global route for the overflow check, and the final stage |
+| `make signoff` | the flow, the ECO, `signoff run` on `signoff/txlc.toml` (release 1.5) and `signoff/txlc_eco.toml` (release 1.6), and the project's own checks on both, `scripts/check_spares.py` among them (`SIGNOFF_ARGS=--record` records the figures) |
 | `make spare-map` | maps a change's logic (`SPARE_CHANGE`, `SPARE_TOP`; release 1.2's clip flag by default) onto the spare kinds and fits it against the stock of four clusters (`SPARE_WITHOUT` leaves a kind out) |
-| `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty pairs at SS and FF for both modes, netlist, SPEF, stand-alone SDC for both modes, the pin order file, and their check; the LEF and pin order must equal release 1.2's (`flow/frozen_views.sha256`) |
-| `make power-report` | the last sign-off run's power by group, unit and macro (`scripts/power_breakdown.py`) |
+| `make views` | release 1.6's hand-off views in `build/views/`: GDS, LEF, Liberty pairs at SS and FF for both modes, netlist, SPEF, stand-alone SDC for both modes, the pin order file, and their check; the LEF and pin order must equal release 1.2's (`flow/frozen_views.sha256`) |
+| `make power-report` | release 1.6's last sign-off run's power by group, unit and macro (`scripts/power_breakdown.py`) |
 | `make mode-power` | the project's own power estimate of the workload and of a running capture, from a gate-level run of the final netlist |
 
 Documents are in doc/: the specification, the interface, the design review
